@@ -23,8 +23,7 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 
-# Core area from the synthesized cells and the macros at the starting
-# utilization, as a 2:1 rectangle
+# The frozen outline, held against the netlist's own area
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -36,10 +35,13 @@ foreach inst [$block getInsts] {
         set cell_area  [expr {$cell_area + $area}]
     }
 }
-set core_width [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
+set utilization [expr {($cell_area + $macro_area) / $core_width / $core_height}]
+if {abs($utilization - $core_utilization) > 0.005} {
+    error "floorplan: the netlist fills [format %.1f [expr {100 * $utilization}]]% of the frozen core"
+}
 
 # The bank strip spans the north edge: banks, one pin channel per pair, and the
-# gaps between pairs. A narrower core than that is widened to hold it.
+# gaps between pairs.
 set bank_master_db [[ord::get_db] findMaster $bank_master]
 set row_master_db  [[ord::get_db] findMaster $row_master]
 set bank_width     [expr {double([$bank_master_db getWidth]) / $dbu}]
@@ -62,8 +64,7 @@ if {$bank_count != 16} { error "found $bank_count instances of $bank_master, exp
 set strip_width [expr {$bank_count * ($bank_width + 0.054) + $pair_count * ($bank_channel_min + 0.054) \
                        + ($pair_count - 1) * $bank_pair_gap}]
 if {$core_width < $strip_width} {
-    puts "floorplan: core widened from [format %.1f $core_width] to [format %.1f $strip_width] um for the bank strip"
-    set core_width $strip_width
+    error "floorplan: the core is [format %.1f $core_width] um wide, the bank strip needs [format %.1f $strip_width]"
 }
 
 foreach lib [[ord::get_db] getLibs] {
@@ -72,8 +73,10 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_pitch   [expr {double([$site getHeight]) / $dbu}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $core_aspect / $row_pitch) * $row_pitch}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_pitch - round($core_height / $row_pitch)) > 1e-6} {
+    error "floorplan: the core is not a whole number of sites and rows"
+}
 
 set core_llx $core_margin
 set core_lly $core_margin

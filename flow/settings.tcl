@@ -41,9 +41,13 @@ set func_sdc    constraints/rlnc_decoder.func.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline: cells and macros over the core, provisional until RTL freeze
+# Outline, fixed at RTL freeze: the frozen netlist's cells (10,421.3 um2) and
+# macros (25,583.9 um2) fill 61.9% of this 2:1 core. The floorplan stops if a
+# netlist lands more than half a point away from the 62% target.
 set core_utilization  0.62
 set core_aspect       0.5
+set core_width        340.848
+set core_height       170.640
 set core_margin       2.16
 set site_name         asap7sc7p5t
 
