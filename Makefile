@@ -15,7 +15,7 @@ export FLOW_DIR  := $(FLOW)
 include tools/tools.mk
 -include model/murphi/model.mk
 
-.PHONY: all synth floorplan pdn scan place cts route finish gds picture early check-floorplan check-floorplan-fails \
+.PHONY: all synth floorplan pdn scan place cts route eco finish gds picture early check-floorplan check-floorplan-fails \
         cell-report bench equiv model-test ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -114,6 +114,8 @@ $(PLACE_DEF): $(PLACE_DB)
 
 CTS_DB    := $(FLOW)/cts/$(DESIGN).odb
 ROUTE_DB  := $(FLOW)/route/$(DESIGN).odb
+ECO_DB    := $(FLOW)/eco/$(DESIGN).odb
+ECO_NET   := $(FLOW)/eco/$(DESIGN).v
 FINAL_DB  := $(FLOW)/final/$(DESIGN).odb
 FINAL_DEF := $(FLOW)/final/$(DESIGN).def
 FINAL_NET := $(FLOW)/final/$(DESIGN).v
@@ -122,11 +124,12 @@ ROUTE_NET := $(FLOW)/route/$(DESIGN).v
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 finish: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
 $(FLOW)/cts.key: $(PLACE_DB) FORCE
-	$(call stamp,$(PLACE_DB) flow/cts.tcl flow/clock_report.tcl flow/scan_hold.tcl flow/sram_tap.tcl $(SETTINGS) $(SDC) tools/tools.mk)
+	$(call stamp,$(PLACE_DB) flow/cts.tcl flow/clock_report.tcl flow/scan_hold.tcl flow/sram_tap.tcl flow/scan_order.tcl $(SETTINGS) $(SDC) tools/tools.mk)
 $(CTS_DB): $(FLOW)/cts.key
 	$(call run_stage,cts,$(PNR_RUN) flow/cts.tcl)
 	@cat $(FLOW)/cts/cts.rpt
@@ -137,12 +140,21 @@ $(ROUTE_DB): $(FLOW)/route.key
 	$(call run_stage,route,$(PNR_RUN) flow/route.tcl)
 	@cat $(FLOW)/route/route.rpt
 
-$(FLOW)/finish.key: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/finish.tcl $(SETTINGS) tools/tools.mk)
+# The last repair, on extracted wires, with only the nets it changes routed
+# again
+$(FLOW)/eco.key: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) flow/eco.tcl flow/clock_report.tcl flow/scan_hold.tcl $(SETTINGS) $(SDC) tools/tools.mk)
+$(ECO_DB): $(FLOW)/eco.key
+	$(call run_stage,eco,$(PNR_RUN) flow/eco.tcl)
+	@cat $(FLOW)/eco/eco.rpt
+
+$(FLOW)/finish.key: $(ECO_DB) FORCE
+	$(call stamp,$(ECO_DB) flow/finish.tcl $(SETTINGS) tools/tools.mk)
 $(FINAL_DEF): $(FLOW)/finish.key
 	$(call run_stage,finish,$(PNR_RUN) flow/finish.tcl)
 
 $(ROUTE_NET): $(ROUTE_DB)
+$(ECO_NET): $(ECO_DB)
 $(FINAL_DB) $(FINAL_NET): $(FINAL_DEF)
 
 $(FLOW)/gds.key: $(FINAL_DEF) FORCE
@@ -183,9 +195,9 @@ cell-report: $(PLACE_DEF)
 
 .PHONY: check-route check-route-fails scan-shift scan-shift-fails layout-picture
 
-# Router DRC and slack at the end of routing, held to signoff/pending
-check-route: $(ROUTE_DB)
-	python3 scripts/check_route.py --report $(FLOW)/route/route.rpt --pending signoff/pending
+# Router DRC and slack after the ECO, held to signoff/pending
+check-route: $(ECO_DB)
+	python3 scripts/check_route.py --report $(FLOW)/eco/eco.rpt --pending signoff/pending
 
 check-route-fails:
 	@if python3 scripts/check_route.py --report tests/cases/route_bad.rpt --pending signoff/pending; then \
@@ -195,8 +207,8 @@ check-route-fails:
 	fi
 
 # A pattern through each of the 16 chains, on the routed netlist by default
-SCAN_NET    ?= $(ROUTE_NET)
-SCAN_CHAINS := $(FLOW)/place/scan_chains.rpt
+SCAN_NET    ?= $(ECO_NET)
+SCAN_CHAINS := $(FLOW)/cts/scan_chains.rpt
 
 scan-shift: $(SCAN_NET)
 	python3 scripts/scan_shift.py --netlist $(SCAN_NET) --chains $(SCAN_CHAINS) \
@@ -217,6 +229,51 @@ layout-picture: $(FINAL_DEF) flow/picture.tcl
 	magick $(FLOW)/final/$(DESIGN).png -colors 16 -strip runs/layout.png
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+.PHONY: views views-fails
+
+VIEWS_DIR    := $(FLOW)/views
+VIEWS_REPORT := $(VIEWS_DIR)/views.rpt
+VIEW_SS      := $(VIEWS_DIR)/$(DESIGN)_SS.lib
+VIEW_FF      := $(VIEWS_DIR)/$(DESIGN)_FF.lib
+
+# scan_en has no arc in the models, since the functional mode holds it at 0.
+VIEWS_CHECK  := python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DEF) \
+                    --clock core_clk --clock ring_clk --untimed scan_en
+
+$(FLOW)/views.key: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DB) flow/views.tcl $(SETTINGS) $(SDC) tools/tools.mk)
+
+# One session a corner, each with only that corner's Liberty, then one for
+# the abstract, the netlist, the constraints of each mode and the list.
+$(VIEW_SS): $(FLOW)/views.key
+	$(call run_stage,views_SS,VIEW_CORNER=SS $(PNR_RUN) flow/views.tcl)
+
+$(VIEW_FF): $(FLOW)/views.key
+	$(call run_stage,views_FF,VIEW_CORNER=FF $(PNR_RUN) flow/views.tcl)
+
+$(VIEWS_REPORT): $(FLOW)/views.key $(VIEW_SS) $(VIEW_FF)
+	$(call run_stage,views,$(PNR_RUN) flow/views.tcl)
+	@cat $@
+
+views: $(VIEWS_REPORT) $(FINAL_DEF)
+	$(VIEWS_CHECK)
+
+# The fast model given as the slow one must be refused for its clock-to-output
+# times. Any other outcome means the check cannot see a corner mix-up.
+views-fails: $(VIEWS_REPORT) $(FINAL_DEF)
+	@if $(VIEWS_CHECK) --slow $(VIEW_FF) --fast $(VIEW_SS) > $(VIEWS_DIR)/check_swapped.log; then \
+	    cat $(VIEWS_DIR)/check_swapped.log; echo "check_views passed the fast model as the slow one"; exit 1; \
+	elif grep -q "clock-to-output arcs are no slower" $(VIEWS_DIR)/check_swapped.log; then \
+	    echo "check_views refused the fast model given as the slow one, as it must"; \
+	else \
+	    cat $(VIEWS_DIR)/check_swapped.log; \
+	    echo "check_views failed on the swapped models, but not on their clock-to-output"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Sign-off command
 # ----------------------------------------------------------------------------
 
@@ -226,13 +283,14 @@ bench:
 # A whole run at about 100,000 cells needs most of the machine's memory with
 # more than four jobs. The project's own checks run after it, and any failure
 # fails the target.
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL_GDS) $(FINAL_NET)
-	signoff run $(CONFIG) -j 4 -D flow=$(FLOW) -D layout=$(FLOW)/final --out $(SIGNOFF_OUT); \
+signoff: $(FINAL_GDS) $(FINAL_NET) views
+	signoff run $(CONFIG) -j 4 -D flow=$(FLOW) -D layout=$(FLOW)/final --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
 	    status=$$?; \
 	    $(MAKE) --no-print-directory -k scan-shift scan-shift-fails check-route check-floorplan \
-	        four-state cell-report SCAN_NET=$(FINAL_NET) || status=1; \
+	        four-state cell-report views-fails SCAN_NET=$(FINAL_NET) || status=1; \
 	    exit $$status
 
 # ----------------------------------------------------------------------------
@@ -241,7 +299,7 @@ signoff: $(FINAL_GDS) $(FINAL_NET)
 
 EQUIV_DIR := $(FLOW)/equiv
 
-EQUIV_NET ?= $(ROUTE_NET)
+EQUIV_NET ?= $(ECO_NET)
 
 equiv: $(EQUIV_NET)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
@@ -314,7 +372,7 @@ mutants:
 model-test:
 	cd model && python3 -m pytest -q
 
-ci: bench coverage four-state four-state-fails model-test place early route equiv check-route check-route-fails \
+ci: bench coverage four-state four-state-fails model-test place early eco equiv check-route check-route-fails \
     scan-shift scan-shift-fails check-floorplan check-floorplan-fails cell-report mutants
 
 clean:

@@ -6,7 +6,7 @@ source flow/settings.tcl
 set out_dir $build_dir/final
 file mkdir $out_dir
 
-read_db $build_dir/route/$design.odb
+read_db $build_dir/eco/$design.odb
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -1,0 +1,320 @@
+# ============================================================================
+# check_views.py  Sanity of the hand-off views
+# ============================================================================
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+VIEW_NAMES = ["{d}.lef", "{d}.v", "{d}_func.sdc", "{d}_shift.sdc",
+              "{d}_SS.lib", "{d}_FF.lib", "{d}_SS.spef", "{d}_FF.spef"]
+
+
+# ----------------------------------------------------------------------------
+# DEF: die and ports
+# ----------------------------------------------------------------------------
+
+def read_def(path):
+    units = None
+    die = None
+    ports = {}
+    in_pins = False
+    name = None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = int(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                die = numbers[:4]
+            elif words[0] == "PINS":
+                in_pins = True
+            elif in_pins and words[:2] == ["END", "PINS"]:
+                break
+            elif in_pins:
+                if words[0] == "-":
+                    name = words[1]
+                    ports[name] = "SIGNAL"
+                if "USE" in words and name is not None:
+                    ports[name] = words[words.index("USE") + 1]
+    if units is None or die is None or not ports:
+        raise ValueError(f"{path}: no UNITS, DIEAREA or PINS section")
+    width = (die[2] - die[0]) / units
+    height = (die[3] - die[1]) / units
+    return width, height, 1.0 / units, ports
+
+
+# ----------------------------------------------------------------------------
+# LEF: macro, pins and obstructions
+# ----------------------------------------------------------------------------
+
+def read_lef(path, design):
+    size = None
+    pins = {}
+    obstructions = {}
+    shapes = None
+    layer = None
+    in_macro = False
+    with open(path) as text:
+        for line in text:
+            words = line.replace(";", " ").split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[:2] == ["MACRO", design]:
+                in_macro = True
+            elif not in_macro:
+                continue
+            elif words[:2] == ["END", design]:
+                break
+            elif words[0] == "SIZE":
+                size = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                shapes = pins.setdefault(words[1], {})
+            elif words[0] == "OBS":
+                shapes = obstructions
+            elif words[0] == "LAYER" and shapes is not None:
+                layer = words[1]
+            elif words[0] == "RECT" and shapes is not None:
+                shapes.setdefault(layer, []).append(tuple(float(word) for word in words[1:5]))
+            elif words[0] == "POLYGON":
+                raise ValueError(f"{path}: POLYGON shapes are not read by this check")
+    if not in_macro:
+        raise ValueError(f"{path}: no MACRO {design}")
+    return size, pins, obstructions
+
+
+def covers(rect, area, grid):
+    return (rect[0] <= area[0] + grid and rect[1] <= area[1] + grid
+            and rect[2] >= area[2] - grid and rect[3] >= area[3] - grid)
+
+
+def check_lef(path, design, die_width, die_height, grid, ports):
+    faults = []
+    size, pins, obstructions = read_lef(path, design)
+    if size is None:
+        faults.append(f"{path}: MACRO {design} has no SIZE")
+    elif abs(size[0] - die_width) > grid / 2 or abs(size[1] - die_height) > grid / 2:
+        faults.append(f"{path}: SIZE {size[0]} BY {size[1]} against the die's {die_width} BY {die_height}")
+    missing = sorted(set(ports) - set(pins))
+    if missing:
+        faults.append(f"{path}: {len(missing)} ports without a PIN, first {missing[:5]}")
+    extra = sorted(set(pins) - set(ports))
+    if extra:
+        faults.append(f"{path}: {len(extra)} PINs that are no port, first {extra[:5]}")
+
+    # A pin layer blocked over the whole die shuts its pins in, and the router
+    # at the top finds no access to them.
+    die = (0.0, 0.0, die_width, die_height)
+    pin_layers = {layer for layers in pins.values() for layer in layers}
+    shut = sorted(layer for layer in pin_layers
+                  if any(covers(rect, die, grid) for rect in obstructions.get(layer, [])))
+    if shut:
+        faults.append(f"{path}: obstructions cover the whole die on the pin layers {shut}")
+    shapeless = sorted(name for name, layers in pins.items() if not layers)
+    if shapeless:
+        faults.append(f"{path}: {len(shapeless)} PINs without a shape, first {shapeless[:5]}")
+    obstruction_count = sum(len(rects) for rects in obstructions.values())
+    print(f"lef      {path.name}: MACRO {design} SIZE {size}, {len(pins)} pins, "
+          f"{obstruction_count} obstructions on {len(obstructions)} layers")
+    return faults
+
+
+# ----------------------------------------------------------------------------
+# Liberty: groups and attributes
+# ----------------------------------------------------------------------------
+
+TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
+
+
+class Group:
+    def __init__(self, kind, names):
+        self.kind = kind
+        self.names = names
+        self.attributes = {}
+        self.groups = []
+
+    def find(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+def read_liberty(path):
+    text = Path(path).read_text()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = text.replace("\\\n", " ")
+    tokens = TOKEN.findall(text)
+    root = Group("file", [])
+    stack = [root]
+    position = 0
+    while position < len(tokens):
+        token = tokens[position]
+        if token == "}":
+            stack.pop()
+            position += 1
+            continue
+        following = tokens[position + 1] if position + 1 < len(tokens) else ""
+        if following == ":":
+            end = tokens.index(";", position)
+            stack[-1].attributes[token] = " ".join(tokens[position + 2:end]).strip('"')
+            position = end + 1
+        elif following == "(":
+            close = tokens.index(")", position)
+            values = [word.strip('"') for word in tokens[position + 2:close] if word != ","]
+            after = tokens[close + 1] if close + 1 < len(tokens) else ""
+            if after == "{":
+                group = Group(token, values)
+                stack[-1].groups.append(group)
+                stack.append(group)
+                position = close + 2
+            else:
+                stack[-1].attributes.setdefault(token, values)
+                position = close + 2 if after == ";" else close + 1
+        else:
+            raise ValueError(f"{path}: cannot read the Liberty near token {position} ({token!r})")
+    if len(stack) != 1:
+        raise ValueError(f"{path}: unbalanced braces")
+    return root
+
+
+def model_pins(cell):
+    pins = {}
+    for pin in cell.find("pin"):
+        pins[pin.names[0]] = pin
+    for bus in cell.find("bus"):
+        for pin in bus.find("pin"):
+            pins[pin.names[0]] = pin
+    return pins
+
+
+def first_value(table):
+    values = table.attributes.get("values", [])
+    numbers = re.findall(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", " ".join(values))
+    return float(numbers[0]) if numbers else None
+
+
+def clock_to_output(pins):
+    """{(pin, clock, early or late, rise or fall): first table entry}"""
+    delays = {}
+    for name, pin in pins.items():
+        for timing in pin.find("timing"):
+            if timing.attributes.get("timing_type") not in ("rising_edge", "falling_edge"):
+                continue
+            clock = timing.attributes.get("related_pin")
+            # The model keeps early times in the groups with an sdf_cond.
+            side = "early" if "sdf_cond" in timing.attributes else "late"
+            for table in timing.groups:
+                if table.kind in ("cell_rise", "cell_fall"):
+                    delays[(name, clock, side, table.kind)] = first_value(table)
+    return delays
+
+
+def check_liberty(path, design, ports, clocks, untimed):
+    faults = []
+    library = read_liberty(path)
+    cells = [cell for top in library.find("library") for cell in top.find("cell")
+             if cell.names == [design]]
+    if not cells:
+        return [f"{path}: no cell {design}"], {}
+    pins = model_pins(cells[0])
+    signal_ports = {name for name, use in ports.items() if use not in ("POWER", "GROUND")}
+    missing = sorted(signal_ports - set(pins))
+    if missing:
+        faults.append(f"{path}: {len(missing)} ports without a pin, first {missing[:5]}")
+
+    related = {}
+    for name, pin in pins.items():
+        for timing in pin.find("timing"):
+            clock = timing.attributes.get("related_pin")
+            if clock:
+                related.setdefault(name, set()).add(clock)
+    unclocked = sorted(name for name in signal_ports - set(clocks) - set(untimed)
+                       if not related.get(name, set()) & set(clocks))
+    if unclocked:
+        faults.append(f"{path}: {len(unclocked)} ports without an arc to {' or '.join(clocks)}, "
+                      f"first {unclocked[:5]}")
+    counts = {clock: sum(1 for name in signal_ports - set(clocks) if clock in related.get(name, set()))
+              for clock in clocks}
+    for clock, count in counts.items():
+        if not count:
+            faults.append(f"{path}: no arc is relative to {clock}")
+    delays = clock_to_output(pins)
+    listed = ", ".join(f"{count} ports on {clock}" for clock, count in counts.items())
+    print(f"liberty  {Path(path).name}: cell {design}, {len(pins)} pins, {listed}, "
+          f"{len(delays)} clock-to-output tables")
+    return faults, delays
+
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+def check_corners(slow_path, slow, fast_path, fast):
+    faults = []
+    if not slow or set(slow) != set(fast):
+        only = sorted(set(slow) ^ set(fast))
+        faults.append(f"{slow_path} and {fast_path} differ in their clock-to-output arcs "
+                      f"({len(only)} apart, first {only[:3]})")
+    common = sorted(set(slow) & set(fast))
+    inverted = [key for key in common if slow[key] is None or fast[key] is None or slow[key] <= fast[key]]
+    if inverted:
+        key = inverted[0]
+        faults.append(f"{len(inverted)} of {len(common)} clock-to-output arcs are no slower in "
+                      f"{slow_path} than in {fast_path}, first {key[0]} from {key[1]} "
+                      f"{key[2]} {key[3]}: {slow[key]} against {fast[key]} ps")
+    elif common:
+        least = min(common, key=lambda key: slow[key] / fast[key])
+        print(f"corners  clock-to-output slow over fast at least {slow[least] / fast[least]:.2f} "
+              f"({least[0]} {least[2]} {least[3]}: {slow[least]} against {fast[least]} ps)")
+    return faults
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Sanity of the hand-off views")
+    parser.add_argument("--views", required=True, type=Path)
+    parser.add_argument("--def", dest="def_file", required=True, type=Path)
+    parser.add_argument("--design", default="rlnc_decoder")
+    parser.add_argument("--clock", action="append", required=True)
+    parser.add_argument("--untimed", action="append", default=[])
+    parser.add_argument("--slow", type=Path, help="slow model in place of the folder's")
+    parser.add_argument("--fast", type=Path, help="fast model in place of the folder's")
+    args = parser.parse_args()
+
+    design = args.design
+    faults = []
+    for pattern in VIEW_NAMES:
+        path = args.views / pattern.format(d=design)
+        if not path.is_file() or path.stat().st_size == 0:
+            faults.append(f"{path}: missing or empty")
+    if faults:
+        print("\n".join(faults))
+        print(f"check_views: FAIL, {len(faults)} faults")
+        return 1
+
+    die_width, die_height, grid, ports = read_def(args.def_file)
+    faults += check_lef(args.views / f"{design}.lef", design, die_width, die_height, grid, ports)
+
+    slow_path = args.slow or args.views / f"{design}_SS.lib"
+    fast_path = args.fast or args.views / f"{design}_FF.lib"
+    slow_faults, slow = check_liberty(slow_path, design, ports, args.clock, args.untimed)
+    fast_faults, fast = check_liberty(fast_path, design, ports, args.clock, args.untimed)
+    faults += slow_faults + fast_faults
+    faults += check_corners(slow_path, slow, fast_path, fast)
+
+    for fault in faults:
+        print(fault)
+    if faults:
+        print(f"check_views: FAIL, {len(faults)} faults")
+        return 1
+    print("check_views: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
