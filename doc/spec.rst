@@ -388,6 +388,14 @@ Clock gates (``rlnc_icg``, test enable tied to ``scan_en``) gate the engine
 pipeline, the eliminator registers, the ingress chunk buffer and the egress
 FIFO. Ring-domain flops form their own chain section behind a lockup latch.
 
+The 16 chains are stitched by location after global placement, one stripe
+of the core each, and balanced to within one flop. Once the clock tree is
+built, the flops inside each clock domain's stretch of a chain are regrouped
+so that flops on one leaf net of the tree follow each other. A chain keeps
+its flops, its ends and its lockup latches, and only the few links between
+leaf groups see the skew of the tree, which would otherwise take a hold
+buffer on most scan links.
+
 7. Timing Budget
 ================
 
@@ -426,14 +434,36 @@ registers that drive them. That gives the 50 ps input hold of the macros
 without delay cells and lengthens the read paths by the same amount, which
 the read budget above covers.
 
+The ingress boundary flops lie at the west edge, at the end of long clock
+branches whose wire delay changes little between corners. Against the
+reference pin of the port budgets they are clocked about 50 ps early at SS
+and about 45 ps late at FF, so their input paths need hold delay at FF and
+leave it little room at SS. The repair on global routes sees the clock
+wires tens of ps later than the extracted wires show and pads these paths
+past need, so the last repair of the flow is an ECO on the extracted
+routed design that resizes or removes that padding and routes only the
+nets it changes.
+
 8. Floorplan
 ============
 
 The outline is a rectangle of aspect 2:1 whose core holds the synthesized
 cells and the macros at 62% utilization. The macro area is
-16 x 16.72 x 84 um plus 2 x 33.25 x 46.8 um, 25,584 um2. With the cell area
-of the synthesized netlist the core is about 350 x 175 um. The outline is
-fixed at RTL freeze.
+16 x 16.72 x 84 um plus 2 x 33.25 x 46.8 um, 25,584 um2. It was fixed at
+RTL freeze from the frozen netlist, whose cells cover 10,421.3 um2, as
+given in the table below. The floorplan stops if a netlist fills the core
+more than half a point away from 62%.
+
+The table gives the frozen outline.
+
+================= ============================= ================
+Item              Value                         Note
+================= ============================= ================
+Core              340.848 x 170.640 um          6,312 sites, 632 rows
+Core margin       2.16 um on each side
+Die               345.168 x 174.960 um          60,391 um2
+Utilization       61.9%                         synthesized cells and macros
+================= ============================= ================
 
 1. The 16 banks stand upright in one strip along the north edge, as 8
    facing pairs, one pair per bank pair of the schedule. The first bank of a
@@ -482,7 +512,9 @@ Setup slack at SS, placed +39.1 ps   +41.6 ps   +56.1 ps
 ========================= ========== ========== ==========
 
 ``LANES`` = 64 (R = 2) comes nearest, 1,671 cells under the target; 96 is
-3,026 over it. The tree and hold repair will add to the count. At R = 2 the
+3,026 over it. The tree and the repairs add to the count: the signed-off
+layout (run signoff_third) has 83,351 placed cells, 2,976 of them hold
+buffers. At R = 2 the
 engine uses four bank pairs in a cycle (target, two sources and the
 write-back at delay 5), so four remain for ingress and release, and a
 63-factor job takes 32 passes of 32 cycles.

@@ -10,3 +10,6 @@ signoff_first,9184c16+flow,signoff,33.3,0.0,5.3,0,,13204.3,100276
 route_second,fd27f8e+flow,detailed route,11.6,0.0,5.6,0,0,13041.2,97891
 signoff_second,fd27f8e+flow,signoff,12.3,0.0,6.9,0,0,13041.2,97891
 route_jump,859dfe4,detailed route,10.4,0.0,6.2,0,0,12948.9,96815
+cts_scan_order,859dfe4+8c2987c flow,cts,15.4,0.0,7.2,,,,
+route_eco,859dfe4+8c2987c flow,eco,4.9,0.0,7.8,0,0,12536.7,91521
+signoff_third,8c2987c,signoff,4.7,0.0,7.4,0,0,12536.7,91521
