@@ -436,9 +436,9 @@ the read budget above covers.
 
 The ingress boundary flops lie at the west edge, at the end of long clock
 branches whose wire delay changes little between corners. Against the
-reference pin of the port budgets they are clocked about 50 ps early at SS
-and about 45 ps late at FF, so their input paths need hold delay at FF and
-leave it little room at SS. The repair on global routes sees the clock
+reference pin of the port budgets they were clocked 56 ps early at SS and
+44 ps late at FF in run route_eco, so their input paths need hold delay at
+FF and leave it little room at SS. The repair on global routes sees the clock
 wires tens of ps later than the extracted wires show and pads these paths
 past need, so the last repair of the flow is an ECO on the extracted
 routed design that resizes or removes that padding and routes only the
