@@ -59,3 +59,12 @@ antenna violations                    0            0
 The setup figures are the ECO stage's own extraction, which is not
 sign-off's; the sign-off run of this flow is recorded in signoff_third. The
 ECO leaves the clock tree and every other wire as routed.
+
+A further run left hold wholly to the ECO, with no hold repair on global
+routes (same RTL and flow otherwise, build folder ``exp``). It stopped at the
+route stage's gate before detailed routing, with setup at -39.3 ps on global
+routes after repair, on a bank write path (``u_engine.data_stage[2][101]``
+to ``wd_in[101]`` of bank 2) through an SLVT inverter of 291 ps on a long
+channel wire; hold read -39.5 ps there, as expected without repair. The
+hold repair on global routes was kept, and the flow is as in the first run
+above.
