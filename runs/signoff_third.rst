@@ -43,3 +43,16 @@ typical-only macro views and are estimates. The drc check ran the flow's
 deck on 126 of the die's 630 windows of 10 um, the sign-off command's own
 choice, and the 75,886 markers in rules that stock blocks break too were
 not judged.
+
+Three further draws of the drc check ran on the same layout, each with
+``signoff run --only drc --seed N`` and its own output folder. Each drew 126
+other windows of the die, which may overlap earlier draws, and each passed.
+
+======== ============ ================================ ========
+Seed     Result       markers in stock rules, unjudged Time
+======== ============ ================================ ========
+default  PASS         75,886                           5,026 s
+2        PASS         72,090                           2,584 s
+3        PASS         69,652                           1,771 s
+4        PASS         70,615                           1,782 s
+======== ============ ================================ ========
