@@ -114,3 +114,9 @@ max = 69.0
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 8.0
+
+# outline fixed at RTL freeze: a 2:1 die whose core the frozen netlist
+# (cells 10,421.3 um2, macros 25,583.9 um2) fills to 62%
+[[goal]]
+figure = "die_area_um2"
+max = 61250.0
