@@ -44,3 +44,14 @@ EQUIV_JOB      := tools/equiv.yaml.in
 EQUIV_PREPARE  := python3 tools/equiv_prepare.py
 EQUIV_RUN       = $(EQUIV) --config
 EQUIV_WALL_S   ?= 3600
+
+# ----------------------------------------------------------------------------
+# Back-substitution activity (poppy)
+# ----------------------------------------------------------------------------
+
+# The workload with the stretch marker as a second top, from the bench's
+# default seed. A netlist run leaves out the cells' specify blocks and writes
+# SAIF of {scope} from {tick} to the end of the run, a tick being the bench's
+# 1 ps precision.
+STRETCH_SIM          = $(SIM_RUN) --timescale 1ns/1ps --seed 1 --threads $(THREADS) --top {bench} --top {marker}
+STRETCH_GATE_OPTIONS = -nospecify --activity {saif} --activity-scope {scope} --activity-from {tick}
