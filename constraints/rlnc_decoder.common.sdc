@@ -26,20 +26,6 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 
 # ----------------------------------------------------------------------------
-# ring_clk and core_clk crossing
-# ----------------------------------------------------------------------------
-
-# Register traffic crosses by a four-phase request and acknowledge: request and
-# acknowledge enter two-flop synchronizers, and the address, write data and
-# read data they qualify are held stable meanwhile. The two clocks have no phase
-# relation, so hold is not checked and the wire delay is bounded to one core
-# period, which keeps the held data settled before the synchronized strobe.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-
-# ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 

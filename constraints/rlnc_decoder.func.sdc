@@ -24,6 +24,20 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/rlnc_decoder.common.sdc
 
 # ----------------------------------------------------------------------------
+# ring_clk and core_clk crossing
+# ----------------------------------------------------------------------------
+
+# Register traffic crosses by a four-phase request and acknowledge: request and
+# acknowledge enter two-flop synchronizers, and the address, write data and
+# read data they qualify are held stable meanwhile. The two clocks have no phase
+# relation, so hold is not checked and the wire delay is bounded to one core
+# period, which keeps the held data settled before the synchronized strobe.
+set_max_delay 900 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# ----------------------------------------------------------------------------
 # core_clk interfaces
 # ----------------------------------------------------------------------------
 

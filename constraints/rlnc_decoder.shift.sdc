@@ -6,8 +6,12 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name core_clk -period 10000 [get_ports core_clk]
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+# The tester drives both clock pins from one 100 MHz timing edge, in phase:
+# rising at 0 and falling at 5 ns. The two clocks are therefore synchronous in
+# this mode, and the chain links between them, through the lockup latches,
+# are timed for setup and hold like any other.
+create_clock -name core_clk -period 10000 -waveform {0 5000} [get_ports core_clk]
+create_clock -name ring_clk -period 10000 -waveform {0 5000} [get_ports ring_clk]
 
 set_clock_uncertainty -setup 25  [get_clocks core_clk]
 set_clock_uncertainty -hold  8   [get_clocks core_clk]
@@ -22,6 +26,27 @@ set_clock_uncertainty -hold  8   [get_clocks ring_clk]
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/rlnc_decoder.common.sdc
+
+# ----------------------------------------------------------------------------
+# ring_clk and core_clk in shift
+# ----------------------------------------------------------------------------
+
+# With scan_en at 1 every scan flop captures its scan input, so the functional
+# paths between the two clocks, which end on D pins, carry nothing in this
+# mode. The cells' hold arcs on D hold no scan_en condition, so the timer would
+# still check them against the in-phase clocks, whose trees differ by 130 to
+# 240 ps: their hold checks are cut, and their setup stays timed as a bound.
+# Paths that end on a scan input or a lockup latch, the chain links, stay
+# timed for both, and so does every path within one clock.
+proc functional_data_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -edge_triggered -data_pins] {
+        if {[get_property $pin lib_pin_name] eq "D"} { lappend pins $pin }
+    }
+    return $pins
+}
+set_false_path -hold -from [get_clocks ring_clk] -to [functional_data_pins core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [functional_data_pins ring_clk]
 
 # ----------------------------------------------------------------------------
 # core_clk interfaces, 45% of the shift period

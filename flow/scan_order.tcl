@@ -131,10 +131,12 @@ foreach chain [lsort -integer [dict keys $stitched]] {
 
     # Rewire each scan input that takes a new predecessor. The scan input goes
     # straight onto the predecessor's QN net, ahead of any buffer that the
-    # placement repair put on it.
+    # placement repair put on it. A link between clock domains passes its
+    # lockup latch and is never rewired, since a stretch keeps its ends.
     for {set index 1} {$index < [llength $order]} {incr index} {
         set flop     [lindex $order $index]
         set previous [lindex $order [expr {$index - 1}]]
+        if {[clock_port_of_flop $flop] ne [clock_port_of_flop $previous]} continue
         set scan_in  [$flop findITerm SI]
         set wanted   [[$previous findITerm QN] getNet]
         set old_net  [$scan_in getNet]
@@ -156,6 +158,13 @@ foreach chain [lsort -integer [dict keys $stitched]] {
     foreach flop $order { puts $order_report "  [$flop getName]" }
 }
 close $order_report
+
+# Every lockup latch still drives the scan input after it.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $scan_lockup_latch} continue
+    set loads [lsearch -all -inline -not [lmap iterm [[[$inst findITerm Q] getNet] getITerms] { $iterm isInputSignal }] 0]
+    if {[llength $loads] == 0} { error "scan_order: lockup latch [$inst getName] drives nothing" }
+}
 
 puts "scan_order: links between leaf nets $links_before before, $links_after after;\
       $removed_buffers unloaded buffers removed"
