@@ -76,7 +76,7 @@ $sram_root setLocation [expr {$sum_x / [llength $srams]}] [expr {$sum_y / [lleng
 $sram_root setPlacementStatus PLACED
 
 clock_tree_synthesis -clk_nets sram_clock \
-    -buf_list             $clock_buffers \
+    -buf_list             $sram_clock_buffers \
     -sink_clustering_size $sram_cluster_size
 
 set parasitics -placement

@@ -78,12 +78,17 @@ if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
     error "floorplan: the core is not a whole number of sites and rows"
 }
 
-set core_llx $core_margin
-set core_lly $core_margin
-set core_urx [expr {$core_margin + $core_width}]
-set core_ury [expr {$core_margin + $core_height}]
+set core_llx $core_margin_west
+set core_lly $core_margin_y
+set core_urx [expr {$core_margin_west + $core_width}]
+set core_ury [expr {$core_margin_y + $core_height}]
+set die_urx  [expr {$core_urx + $core_margin_east}]
+set die_ury  [expr {$core_ury + $core_margin_y}]
+if {abs($die_urx - 2 * $die_ury) > $site_width} {
+    error "floorplan: the die is [format %.3f $die_urx] x [format %.3f $die_ury] um, not 2:1 within a site"
+}
 initialize_floorplan -site $site_name \
-    -die_area  [list 0 0 [expr {$core_urx + $core_margin}] [expr {$core_ury + $core_margin}]] \
+    -die_area  [list 0 0 $die_urx $die_ury] \
     -core_area [list $core_llx $core_lly $core_urx $core_ury]
 source $platform/openRoad/make_tracks.tcl
 
@@ -146,17 +151,54 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
 # Pins
 # ----------------------------------------------------------------------------
 
-# Ingress on the west and egress on the east, both in the band under the
-# strip; ring, scan, clocks and resets on the south edge.
-set band_edge [format %.3f [expr {$band_top - $pin_corner_gap}]]
-set die_width [format %.3f [expr {$core_urx + $core_margin - $pin_corner_gap}]]
-set_io_pin_constraint -region left:$pin_corner_gap-$band_edge \
-    -pin_names [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tready}]
-set_io_pin_constraint -region right:$pin_corner_gap-$band_edge \
-    -pin_names [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tready}]
-set_io_pin_constraint -region bottom:$pin_corner_gap-$die_width \
-    -pin_names [get_ports {ring_* scan_* core_clk core_rst_n}]
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $pin_corner_gap
+# Each port goes where the written pin order puts it: a group of ports along
+# one edge from a start position at a fixed pitch. The positions were chosen on
+# the layer's tracks, and a pin that lands off its track stops the floorplan.
+proc expand_bus {token} {
+    if {![regexp {^(\w+)\[(\d+):(\d+)\]$} $token -> name first last]} { return [list $token] }
+    set step [expr {$last >= $first ? 1 : -1}]
+    set ports {}
+    for {set bit $first} {$bit != $last + $step} {incr bit $step} { lappend ports "$name\[$bit\]" }
+    return $ports
+}
+
+set placed_ports {}
+set pin_file [open $pin_order_file]
+while {[gets $pin_file line] >= 0} {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line eq ""} continue
+    set ports [concat {*}[lmap token [lrange $line 4 end] { expand_bus $token }]]
+    lassign $line edge layer start pitch
+    set position $start
+    foreach port $ports {
+        if {[get_ports -quiet $port] eq ""} { error "pin order: $port is no port of $design" }
+        switch $edge {
+            west  { set location [list [expr {$pin_depth / 2}] $position]; set size [list $pin_depth $pin_width] }
+            east  { set location [list [expr {$die_urx - $pin_depth / 2}] $position]; set size [list $pin_depth $pin_width] }
+            south { set location [list $position [expr {$pin_depth / 2}]]; set size [list $pin_width $pin_depth] }
+            north { set location [list $position [expr {$die_ury - $pin_depth / 2}]]; set size [list $pin_width $pin_depth] }
+            default { error "pin order: unknown edge $edge" }
+        }
+        place_pin -pin_name $port -layer $layer -location $location -pin_size $size
+
+        set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+        if {$edge in {west east}} {
+            set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        } else {
+            set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        }
+        if {abs($centre - $position) > 0.0005} {
+            error "pin order: $port landed at [format %.3f $centre] um, written at $position"
+        }
+        lappend placed_ports $port
+        set position [expr {$position + $pitch}]
+    }
+}
+close $pin_file
+
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] ni $placed_ports} { error "pin order: no place for [$bterm getName]" }
+}
 
 # ----------------------------------------------------------------------------
 # Report and checkpoint

@@ -42,13 +42,17 @@ set func_sdc    constraints/rlnc_decoder.func.sdc
 # ----------------------------------------------------------------------------
 
 # Outline, fixed at RTL freeze: the frozen netlist's cells (10,421.3 um2) and
-# macros (25,583.9 um2) fill 61.9% of this 2:1 core. The floorplan stops if a
-# netlist lands more than half a point away from the 62% target.
+# macros (25,583.9 um2) fill 61.9% of the core. The floorplan stops if a
+# netlist lands more than half a point away from the 62% target. The die is
+# 2:1. The west margin keeps the core's origin on the grid that the sites and
+# the M4 to M6 tracks share (0.432 um), and the east margin takes the rest of
+# the die's width; the south and north margins are 8 rows.
 set core_utilization  0.62
-set core_aspect       0.5
 set core_width        340.848
 set core_height       170.640
-set core_margin       2.16
+set core_margin_west  4.32
+set core_margin_east  4.752
+set core_margin_y     2.16
 set site_name         asap7sc7p5t
 
 # Bank strip along the north edge: 8 facing pairs, back to back. The bank
@@ -71,10 +75,10 @@ set macro_halo        2.0
 set tap_master        TAPCELL_ASAP7_75t_R
 set tap_distance      25
 
-# Pins: layers and the stretch of each edge that takes them
-set pin_hor_layer     M4
-set pin_ver_layer     M5
-set pin_corner_gap    5.0
+# Pins, by edge, layer and position
+set pin_order_file    flow/pin_order.txt
+set pin_width         0.024
+set pin_depth         0.384
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -119,21 +123,27 @@ set placement_seed    1
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Base Vt buffers, sized by the tree builder. The skew bound keeps the builder
-# from spending skew on timing beyond what the port budgets allow.
-set clock_buffers      {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# The tree is built from the core_clk pin in the middle of the south edge.
+# Only the three largest base Vt buffers serve, in clusters of up to 40
+# registers, so every branch is made of a few strong stages rather than of
+# long wires or chains of small cells, and the branches of the west and east
+# port registers track the rest at both corners. The skew bound keeps the
+# builder from spending skew on timing beyond what the port budgets allow.
+set clock_buffers      {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_root_buffer  BUFx16f_ASAP7_75t_R
-set clock_cluster_size 24
+set clock_cluster_size 40
 set clock_max_skew     30
 set clock_gate_pattern ICG*
 
 # SRAM clocks lead the registers that drive them, which covers the macros'
-# input hold without delay cells.
+# input hold without delay cells. Their small tree keeps the smaller buffers,
+# whose finer steps let its tap on the register tree give the lead.
 set sram_clock_pin      clk
 set sram_clock_lead     60
 set sram_lead_corner    slow
 set sram_root_name      sram_clock_root
 set sram_cluster_size   4
+set sram_clock_buffers  {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set sram_tap_wire_cost  0.01
 set sram_tap_rounds     6
 set sram_lead_tolerance 8
@@ -150,9 +160,13 @@ set hold_margin        5
 set route_layer_adjustments {M2-M7 0.25}
 
 # Setup margin of the repair on global routes, and how far setup and hold at
-# global route may still miss for detailed routing to start, ps
+# global route may still miss for detailed routing to start, ps. Global routes
+# read the clock wires and the long write-data wires from the ingress to the
+# east banks later than extraction does (register skew 97.5 ps on global
+# routes against 43.9 ps extracted, run route_eco), and the ECO on extracted
+# wires closes what remains, so setup may miss by up to 50 ps here.
 set route_setup_margin 5
-set route_setup_reach  20
+set route_setup_reach  50
 set route_hold_reach   5
 
 # ----------------------------------------------------------------------------

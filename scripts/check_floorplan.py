@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_floorplan.py  Placed design against the floorplan and scan targets
+# check_floorplan.py  Placed design against floorplan, pin order and scan targets
 # ============================================================================
 
 import argparse
@@ -9,11 +9,20 @@ import os
 import re
 import sys
 
+import pin_order
+
 DEF_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
               "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 PIN_SIDES = [("s_axis_", "west"), ("m_axis_", "east"), ("ring_", "south"), ("scan_", "south"),
              ("core_clk", "south"), ("core_rst_n", "south")]
 ALLOWED_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
+PIN_TURNS = {"N": lambda u, v: (u, v), "S": lambda u, v: (-u, -v), "W": lambda u, v: (-v, u),
+             "E": lambda u, v: (v, -u), "FN": lambda u, v: (-u, v), "FS": lambda u, v: (u, -v),
+             "FW": lambda u, v: (v, u), "FE": lambda u, v: (-v, -u)}
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.270
+DIE_AREA_MAX = 61250.0
+POSITION_TOLERANCE = 0.001
 
 
 # ----------------------------------------------------------------------------
@@ -47,7 +56,7 @@ def read_lef_sizes(folder):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set()}
+    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "rows": []}
     section = None
     statement = ""
     for line in open(path):
@@ -59,6 +68,9 @@ def read_def(path):
         elif words[0] == "DIEAREA":
             numbers = [float(word) for word in re.findall(r"-?\d+\.?\d*", line)]
             design["die"] = numbers[:4]
+        elif words[0] == "ROW" and section is None:
+            match = re.search(r"\S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY \d+ STEP (\d+) \d+", line)
+            design["rows"].append(tuple(int(value) for value in match.groups()) if match else None)
         elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS") and section is None:
             section = words[0]
             statement = ""
@@ -89,18 +101,30 @@ def parse_statement(design, section, text):
     elif section == "PINS":
         if re.search(r"\+ USE (POWER|GROUND)", text):
             return
-        layer = re.search(r"\+ LAYER (\w+)", text)
-        placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", text)
-        design["pins"][name] = {
-            "layer": layer.group(1) if layer else None,
-            "x": int(placed.group(2)) if placed else None,
-            "y": int(placed.group(3)) if placed else None,
-        }
+        shapes = []
+        for port in re.split(r"\+ PORT\b", text):
+            placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
+            for layer, *corners in re.findall(
+                    r"\+ LAYER (\w+)(?: \+ (?:MASK|SPACING|DESIGNRULEWIDTH) \d+)* "
+                    r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+                shapes.append((layer, place_shape([int(value) for value in corners], placed)))
+        design["pins"][name] = shapes
     elif section == "NETS":
         design["nets"][name] = [(inst.replace("\\", ""), pin)
                                 for inst, pin in re.findall(r"\( (\S+) (\S+) \)", text)]
     elif section == "SPECIALNETS":
         design["special_layers"].update(re.findall(r"(?:ROUTED|NEW) (\w+)", text))
+
+
+def place_shape(corners, placed):
+    if placed is None:
+        return None
+    x, y = int(placed.group(2)), int(placed.group(3))
+    turn = PIN_TURNS[placed.group(4)]
+    first = turn(corners[0], corners[1])
+    second = turn(corners[2], corners[3])
+    return (x + min(first[0], second[0]), y + min(first[1], second[1]),
+            x + max(first[0], second[0]), y + max(first[1], second[1]))
 
 
 # ----------------------------------------------------------------------------
@@ -148,21 +172,86 @@ def main():
     print(f"check_floorplan: {args.def_file}")
 
     # outline
-    margin = float(settings["core_margin"])
     die = [value / dbu for value in design["die"]]
-    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    checker.check("die aspect", abs(die_width - 2 * die_height) <= SITE_WIDTH + 1e-6,
+                  f"die {die_width:.3f} x {die_height:.3f} um, width/height {die_width / die_height:.3f}, "
+                  f"2:1 to within {SITE_WIDTH} um")
+    checker.check("die area", die_width * die_height <= DIE_AREA_MAX,
+                  f"{die_width * die_height:,.0f} um2, at most {DIE_AREA_MAX:,.0f} um2")
+
+    # core
+    margin_west = float(settings["core_margin_west"])
+    margin_east = float(settings["core_margin_east"])
+    margin_y = float(settings["core_margin_y"])
+    site_rows = design["rows"]
+    readable = bool(site_rows) and None not in site_rows
+    if readable:
+        core = (min(row[0] for row in site_rows) / dbu, min(row[1] for row in site_rows) / dbu,
+                max(row[0] + row[2] * row[3] for row in site_rows) / dbu,
+                max(row[1] for row in site_rows) / dbu + ROW_HEIGHT)
+    else:
+        core = (die[0] + margin_west, die[1] + margin_y, die[2] - margin_east, die[3] - margin_y)
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
-    aspect = float(settings["core_aspect"])
-    checker.check("outline aspect", abs(core_height - aspect * core_width) <= 0.27,
-                  f"core {core_width:.2f} x {core_height:.2f} um, height/width {core_height / core_width:.3f}")
+    margins = (core[0] - die[0], die[2] - core[2], core[1] - die[1], die[3] - core[3])
+    wanted = (float(settings["core_width"]), float(settings["core_height"]), margin_west, margin_east, margin_y, margin_y)
+    found = (core_width, core_height) + margins
+    if readable:
+        detail = (f"rows {core_width:.3f} x {core_height:.3f} um, margins {margins[0]:.3f}, {margins[1]:.3f}, "
+                  f"{margins[2]:.3f}, {margins[3]:.3f} um (west, east, south, north)")
+    else:
+        detail = "no readable ROW in the DEF"
+    matched = all(abs(value - target) < 0.5 / dbu for value, target in zip(found, wanted))
+    checker.check("core outline", readable and matched,
+                  f"{detail}; set to {wanted[0]:.3f} x {wanted[1]:.3f} um, margins {margin_west}, {margin_east}, {margin_y} um")
+
+    # pin order
+    try:
+        written = {pin["port"]: pin for pin in pin_order.load(settings["pin_order_file"])}
+    except (OSError, pin_order.PinOrderError) as error:
+        sys.exit(f"check_floorplan: pin order unreadable: {error}")
+    unwritten = sorted(set(design["pins"]) - set(written))
+    absent = sorted(set(written) - set(design["pins"]))
+    checker.check("pin list", not unwritten and not absent,
+                  f"{len(design['pins'])} ports in the DEF, {len(written)} in {settings['pin_order_file']}"
+                  + (f"; {len(unwritten)} not written, e.g. {unwritten[0]}" if unwritten else "")
+                  + (f"; {len(absent)} not in the DEF, e.g. {absent[0]}" if absent else ""))
+
+    moved = []
+    misshapen = []
+    for name, shapes in design["pins"].items():
+        if name not in written:
+            continue
+        target = written[name]
+        if len(shapes) != 1 or shapes[0][1] is None:
+            misshapen.append(f"{name} has {len(shapes)} shapes, {sum(box is not None for _, box in shapes)} placed")
+            continue
+        layer, box = shapes[0]
+        edge, position, along, depth, gap = edge_position([value / dbu for value in box], die)
+        shifted = abs(position - target["position_um"]) > POSITION_TOLERANCE
+        if (edge, layer) != (target["edge"], target["layer"]) or shifted:
+            moved.append(f"{name} at {edge} {layer} {position:.3f} um, written {target['edge']} {target['layer']} "
+                         f"{target['position_um']:.3f} um")
+        if gap > 0.5 / dbu:
+            misshapen.append(f"{name} {gap:.3f} um off the {edge} edge")
+        elif abs(along - pin_order.PIN_WIDTH_UM) > 0.5 / dbu or abs(depth - pin_order.PIN_DEPTH_UM) > 0.5 / dbu:
+            misshapen.append(f"{name} {along:.3f} um wide and {depth:.3f} um deep")
+    checker.check("pin order", not moved,
+                  f"edge, layer and centre to within {POSITION_TOLERANCE} um of the written order"
+                  + (f"; {len(moved)} off: " + "; ".join(moved[:4]) if moved else ""))
+    checker.check("pin shapes", not misshapen,
+                  f"{pin_order.PIN_WIDTH_UM} um wide, {pin_order.PIN_DEPTH_UM} um deep from the die edge"
+                  + (f"; {len(misshapen)} not, e.g. {misshapen[0]}" if misshapen else ""))
 
     bank_master = settings["bank_master"]
     row_master = settings["row_master"]
     macros = {name: part for name, part in design["components"].items() if part["master"] in (bank_master, row_master)}
     cells = {name: part for name, part in design["components"].items() if name not in macros}
     unplaced = [name for name, part in design["components"].items() if part["status"] == "UNPLACED"]
-    checker.check("placement", not unplaced and cells, f"{len(cells)} cells placed, {len(unplaced)} unplaced")
+    checker.check("placement", not unplaced and cells,
+                  f"{len(cells) - len(unplaced)} of {len(cells)} cells placed, {len(unplaced)} unplaced")
     if unplaced:
         return finish(checker)
 
@@ -176,11 +265,11 @@ def main():
         report = dict(line.split() for line in open(args.floorplan_report) if line.strip())
         start = float(report["utilization"])
         target = float(settings["core_utilization"])
-        channel = float(report["bank_channel_um"])
-        widened = channel < float(settings["bank_channel_min"]) + 0.054 * 2
-        checker.check("starting utilization", abs(start - target) <= 0.005 or (start < target and widened),
-                      f"{100 * start:.1f}% against {100 * target:.0f}%"
-                      + (", core widened to hold the bank strip" if widened and start < target - 0.005 else ""))
+        same_core = (abs(float(report["core_width_um"]) - core_width) < 0.001
+                     and abs(float(report["core_height_um"]) - core_height) < 0.001)
+        checker.check("starting utilization", abs(start - target) <= 0.005 and same_core,
+                      f"netlist fills {100 * start:.2f}% of a {float(report['core_width_um']):.3f} x "
+                      f"{float(report['core_height_um']):.3f} um core, {100 * target:.0f}% to within half a point")
 
     # macros
     halo = float(settings["macro_halo"])
@@ -210,7 +299,7 @@ def main():
     bank_boxes = {index: box_of(part, sizes, dbu) for index, part in banks.items()}
     strip_bottom = min(box[1] for box in bank_boxes.values())
     checker.check("bank strip on north edge",
-                  all(abs(box[1] - strip_bottom) < 1e-3 and core[3] - box[3] < 0.27 for box in bank_boxes.values()),
+                  all(abs(box[1] - strip_bottom) < 1e-3 and core[3] - box[3] < ROW_HEIGHT for box in bank_boxes.values()),
                   f"banks from y {strip_bottom:.3f} to the core top at {core[3]:.3f} um")
     wrong = [index for index, part in banks.items() if part["orient"] != ("MY" if index % 2 == 0 else "R0")]
     checker.check("bank orientation", not wrong, "bank 2k MY, bank 2k+1 R0" + (f"; wrong: {wrong}" if wrong else ""))
@@ -252,11 +341,12 @@ def main():
 
     # pins
     misplaced = []
-    for name, pin in design["pins"].items():
-        if pin["x"] is None:
+    for name, shapes in design["pins"].items():
+        if not shapes or shapes[0][1] is None:
             misplaced.append(f"{name} unplaced")
             continue
-        x, y = pin["x"] / dbu, pin["y"] / dbu
+        box = shapes[0][1]
+        x, y = (box[0] + box[2]) / 2 / dbu, (box[1] + box[3]) / 2 / dbu
         side = ("west" if x <= die[0] + 0.5 else "east" if x >= die[2] - 0.5 else
                 "south" if y <= die[1] + 0.5 else "north" if y >= die[3] - 0.5 else "inside")
         wanted = next((edge for prefix, edge in PIN_SIDES if name.startswith(prefix)), None)
@@ -268,7 +358,7 @@ def main():
                   f"{len(design['pins'])} pins" + (f"; {len(misplaced)} wrong, e.g. {misplaced[0]}" if misplaced else ""))
 
     # layers
-    pin_layers = {pin["layer"] for pin in design["pins"].values()}
+    pin_layers = {layer for shapes in design["pins"].values() for layer, _ in shapes}
     bad_layers = (pin_layers | design["special_layers"]) - ALLOWED_LAYERS
     checker.check("routing layers", not bad_layers,
                   f"pins on {sorted(pin_layers)}, supply up to {max(design['special_layers'], default='none')}"
@@ -289,6 +379,14 @@ def main():
         checker.check("scan chains", chains[0], chains[1])
 
     return finish(checker)
+
+
+def edge_position(box, die):
+    gaps = {"west": box[0] - die[0], "east": die[2] - box[2], "south": box[1] - die[1], "north": die[3] - box[3]}
+    edge = min(gaps, key=lambda side: abs(gaps[side]))
+    if edge in ("west", "east"):
+        return edge, (box[1] + box[3]) / 2 - die[1], box[3] - box[1], box[2] - box[0], abs(gaps[edge])
+    return edge, (box[0] + box[2]) / 2 - die[0], box[2] - box[0], box[3] - box[1], abs(gaps[edge])
 
 
 def check_chains(design, components, scan_flops):
