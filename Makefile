@@ -90,7 +90,7 @@ scan: $(SCAN_DB)
 place: $(PLACE_DB)
 
 $(FLOW)/floorplan.key: $(SYNTH_NET) FORCE
-	$(call stamp,$(SYNTH_NET) flow/floorplan.tcl $(SETTINGS) tools/tools.mk)
+	$(call stamp,$(SYNTH_NET) flow/floorplan.tcl flow/pin_order.txt $(SETTINGS) tools/tools.mk)
 $(FLOORPLAN_DB): $(FLOW)/floorplan.key
 	$(call run_stage,floorplan,$(PNR_RUN) flow/floorplan.tcl)
 
@@ -178,12 +178,41 @@ check-floorplan: $(PLACE_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --settings $(SETTINGS) \
 	    --floorplan-report $(FLOW)/floorplan/floorplan.rpt
 
-# The bad case must be refused: a pass here would mean the check sees nothing.
-check-floorplan-fails:
-	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings $(SETTINGS); then \
-	    echo "check_floorplan passed a bad floorplan"; exit 1; \
+# Two bad cases, each to be refused for its own faults: the committed bad
+# floorplan, and a copy of the placed design with the pins of s_axis_tdata[0]
+# and [1] traded.
+FLOORPLAN_BAD_DIR    := $(FLOW)/place/bad
+FLOORPLAN_BAD_LOG    := $(FLOORPLAN_BAD_DIR)/floorplan_bad.log
+FLOORPLAN_BAD_MISSES := 'die aspect' 'die area' 'starting utilization' 'bank orientation' \
+                        'macro keep-outs' 'pin sides .* s_axis_tvalid on east'
+PLACE_DEF_SWAPPED    := $(FLOORPLAN_BAD_DIR)/$(DESIGN)_pins_swapped.def
+PLACE_SWAPPED_LOG    := $(FLOORPLAN_BAD_DIR)/pins_swapped.log
+
+check-floorplan-fails: $(PLACE_DEF)
+	@mkdir -p $(FLOORPLAN_BAD_DIR)
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings $(SETTINGS) \
+	        --floorplan-report tests/cases/floorplan_bad.rpt > $(FLOORPLAN_BAD_LOG) 2>&1; then \
+	    cat $(FLOORPLAN_BAD_LOG); echo "check_floorplan passed a bad floorplan"; exit 1; \
+	fi
+	@for miss in $(FLOORPLAN_BAD_MISSES); do \
+	    grep -q "^MISS $$miss" $(FLOORPLAN_BAD_LOG) || { \
+	        cat $(FLOORPLAN_BAD_LOG); echo "check_floorplan refused the bad floorplan, but saw no miss of $$miss"; exit 1; }; \
+	done
+	@echo "check_floorplan refused tests/cases/floorplan_bad.def, as it must"
+	@sed -e '/^ *- s_axis_tdata\[[01]\] + NET /{s/\[0\]/[swap]/g; s/\[1\]/[0]/g; s/\[swap\]/[1]/g}' \
+	    $(PLACE_DEF) > $(PLACE_DEF_SWAPPED)
+	@if cmp -s $(PLACE_DEF) $(PLACE_DEF_SWAPPED); then \
+	    echo "check-floorplan-fails: the copy of $(PLACE_DEF) kept its pins in place"; exit 1; \
+	fi
+	@if python3 scripts/check_floorplan.py --def $(PLACE_DEF_SWAPPED) --settings $(SETTINGS) \
+	        > $(PLACE_SWAPPED_LOG) 2>&1; then \
+	    cat $(PLACE_SWAPPED_LOG); echo "check_floorplan passed a placed design with two pins swapped"; exit 1; \
+	elif grep -q '^MISS pin order .* s_axis_tdata\[0\] at ' $(PLACE_SWAPPED_LOG) && \
+	     grep -q '^MISS pin order .* s_axis_tdata\[1\] at ' $(PLACE_SWAPPED_LOG); then \
+	    echo "check_floorplan refused the placed design with s_axis_tdata[0] and [1] swapped, as it must"; \
 	else \
-	    echo "check_floorplan refused tests/cases/floorplan_bad.def, as it must"; \
+	    cat $(PLACE_SWAPPED_LOG); \
+	    echo "check_floorplan failed on the swapped pins, but not on their pin order"; exit 1; \
 	fi
 
 cell-report: $(PLACE_DEF)
@@ -223,21 +252,28 @@ scan-shift-fails: $(SCAN_NET)
 	    echo "scan_shift refused the chain of tests/cases/scan_bypass.txt, as it must"; \
 	fi
 
-# The README's picture: 800 pixels wide, cut to 16 colours by ImageMagick
+# The README's picture: 800 pixels wide, cut to 32 flat colours by ImageMagick
 layout-picture: $(FINAL_DEF) flow/picture.tcl
 	$(call run_stage,layout_picture,PICTURE_DEF=$(FINAL_DEF) PICTURE_WIDTH=800 $(PICTURE_RUN) flow/picture.tcl)
-	magick $(FLOW)/final/$(DESIGN).png -colors 16 -strip runs/layout.png
+	magick $(FLOW)/final/$(DESIGN).png +dither -colors 32 -strip runs/layout.png
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-.PHONY: views views-fails
+.PHONY: views views-fails views-models-fails views-pins-fails
 
 VIEWS_DIR    := $(FLOW)/views
 VIEWS_REPORT := $(VIEWS_DIR)/views.rpt
+VIEW_CORNERS := SS TT FF
+VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 VIEW_SS      := $(VIEWS_DIR)/$(DESIGN)_SS.lib
 VIEW_FF      := $(VIEWS_DIR)/$(DESIGN)_FF.lib
+VIEW_LEF     := $(VIEWS_DIR)/$(DESIGN).lef
+VIEW_GDS     := $(VIEWS_DIR)/$(DESIGN).gds
+VIEW_PINS    := $(VIEWS_DIR)/$(DESIGN)_pin_order.txt
+LOOP_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_loop_$(corner).rpt)
+LINK_REPORTS := $(foreach corner,SS FF,$(VIEWS_DIR)/$(DESIGN)_scan_links_$(corner).rpt)
 
 # scan_en has no arc in the models, since the functional mode holds it at 0.
 VIEWS_CHECK  := python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DEF) \
@@ -246,24 +282,51 @@ VIEWS_CHECK  := python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINA
 $(FLOW)/views.key: $(FINAL_DB) FORCE
 	$(call stamp,$(FINAL_DB) flow/views.tcl $(SETTINGS) $(SDC) tools/tools.mk)
 
-# One session a corner, each with only that corner's Liberty, then one for
-# the abstract, the netlist, the constraints of each mode and the list.
-$(VIEW_SS): $(FLOW)/views.key
-	$(call run_stage,views_SS,VIEW_CORNER=SS $(PNR_RUN) flow/views.tcl)
+$(FLOW)/loop.key: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DB) flow/loop_report.tcl $(SETTINGS) $(SDC) tools/tools.mk)
 
-$(VIEW_FF): $(FLOW)/views.key
-	$(call run_stage,views_FF,VIEW_CORNER=FF $(PNR_RUN) flow/views.tcl)
+$(FLOW)/links.key: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DB) flow/scan_link_report.tcl $(SETTINGS) $(SDC) tools/tools.mk)
 
-$(VIEWS_REPORT): $(FLOW)/views.key $(VIEW_SS) $(VIEW_FF)
+# One session a corner, each with only that corner's Liberty, for its SPEF and
+# at SS and FF its model. The loop report of a corner then times the SPEF.
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(FLOW)/views.key
+	$(call run_stage,views_$*,VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl)
+
+$(VIEW_SS): $(VIEWS_DIR)/$(DESIGN)_SS.spef
+$(VIEW_FF): $(VIEWS_DIR)/$(DESIGN)_FF.spef
+
+$(VIEWS_DIR)/$(DESIGN)_loop_%.rpt: $(FLOW)/loop.key $(VIEWS_DIR)/$(DESIGN)_%.spef
+	$(call run_stage,loop_$*,LOOP_CORNER=$* $(PNR_RUN) flow/loop_report.tcl)
+	@sed -n '/^path /,/^loop_through_factor/p' $@
+
+# The lockup-latch links of mode shift, timed at SS and FF
+$(VIEWS_DIR)/$(DESIGN)_scan_links_%.rpt: $(FLOW)/links.key $(VIEWS_DIR)/$(DESIGN)_%.spef
+	$(call run_stage,scan_links_$*,LINK_CORNER=$* $(PNR_RUN) flow/scan_link_report.tcl)
+	@sed -n '2,/^$$/p' $@
+
+$(VIEW_GDS): $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_PINS): flow/pin_order.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Then one session for the abstract, the netlist, the constraints of each mode
+# and the list of views.
+$(VIEWS_REPORT): $(FLOW)/views.key $(VIEW_SS) $(VIEW_FF) $(VIEW_SPEFS) $(LOOP_REPORTS) $(LINK_REPORTS) $(VIEW_GDS) $(VIEW_PINS)
 	$(call run_stage,views,$(PNR_RUN) flow/views.tcl)
 	@cat $@
 
 views: $(VIEWS_REPORT) $(FINAL_DEF)
 	$(VIEWS_CHECK)
 
+views-fails: views-models-fails views-pins-fails
+
 # The fast model given as the slow one must be refused for its clock-to-output
 # times. Any other outcome means the check cannot see a corner mix-up.
-views-fails: $(VIEWS_REPORT) $(FINAL_DEF)
+views-models-fails: $(VIEWS_REPORT) $(FINAL_DEF)
 	@if $(VIEWS_CHECK) --slow $(VIEW_FF) --fast $(VIEW_SS) > $(VIEWS_DIR)/check_swapped.log; then \
 	    cat $(VIEWS_DIR)/check_swapped.log; echo "check_views passed the fast model as the slow one"; exit 1; \
 	elif grep -q "clock-to-output arcs are no slower" $(VIEWS_DIR)/check_swapped.log; then \
@@ -271,6 +334,72 @@ views-fails: $(VIEWS_REPORT) $(FINAL_DEF)
 	else \
 	    cat $(VIEWS_DIR)/check_swapped.log; \
 	    echo "check_views failed on the swapped models, but not on their clock-to-output"; exit 1; \
+	fi
+
+# A copy of the abstract with the pins of s_axis_tdata[0] and [1] traded must
+# be refused for both of them against the written pin order.
+VIEW_LEF_SWAPPED := $(VIEWS_DIR)/bad/$(DESIGN)_pins_swapped.lef
+
+views-pins-fails: $(VIEWS_REPORT) $(FINAL_DEF)
+	@mkdir -p $(dir $(VIEW_LEF_SWAPPED))
+	@sed -e 's/^\( *\(PIN\|END\) s_axis_tdata\)\[0\] *$$/\1[swap]/' \
+	     -e 's/^\( *\(PIN\|END\) s_axis_tdata\)\[1\] *$$/\1[0]/' \
+	     -e 's/^\( *\(PIN\|END\) s_axis_tdata\)\[swap\]$$/\1[1]/' $(VIEW_LEF) > $(VIEW_LEF_SWAPPED)
+	@if cmp -s $(VIEW_LEF) $(VIEW_LEF_SWAPPED); then \
+	    echo "views-pins-fails: the copy of $(VIEW_LEF) kept its pins in place"; exit 1; \
+	fi
+	@if $(VIEWS_CHECK) --lef $(VIEW_LEF_SWAPPED) > $(VIEWS_DIR)/check_pins_swapped.log; then \
+	    cat $(VIEWS_DIR)/check_pins_swapped.log; echo "check_views passed an abstract with two pins swapped"; exit 1; \
+	elif grep -q "^pin order: s_axis_tdata\[0\] " $(VIEWS_DIR)/check_pins_swapped.log && \
+	     grep -q "^pin order: s_axis_tdata\[1\] " $(VIEWS_DIR)/check_pins_swapped.log; then \
+	    echo "check_views refused the abstract with s_axis_tdata[0] and [1] swapped, as it must"; \
+	else \
+	    cat $(VIEWS_DIR)/check_pins_swapped.log; \
+	    echo "check_views failed on the swapped pins, but not on their pin order"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Back-substitution power
+# ----------------------------------------------------------------------------
+
+.PHONY: repair-power workload-power repair-power-fails
+
+# In the workload's repair stretch, back-substitution keeps the payload engine
+# and the bank crossbar busy at the full lane count, which the sign-off's
+# average over the whole run understates. The window runs from the bench's
+# change to the repair case to the end of the run.
+STRETCH_DIR   ?= $(FLOW)/stretch_power
+STRETCH_CASE  := erasures with full-window repairs
+STRETCH_POWER  = python3 scripts/stretch_power.py --netlist $(FINAL_NET) --config $(CONFIG) \
+                     --sim "$(STRETCH_SIM)" --gate-options "$(STRETCH_GATE_OPTIONS)" --pnr "$(PNR_RUN)" \
+                     --signoff-report $(SIGNOFF_OUT)/report.json
+
+repair-power: $(FINAL_NET) $(FINAL_DB)
+	$(STRETCH_POWER) --out $(STRETCH_DIR)/repair --case "$(STRETCH_CASE)"
+
+# The whole run, which should come near the sign-off's power_mw
+workload-power: $(FINAL_NET) $(FINAL_DB)
+	$(STRETCH_POWER) --out $(STRETCH_DIR)/workload
+
+# A case that the bench never enters leaves the window empty, and a missing
+# activity file leaves no activity. Each must stop the script for that reason.
+STRETCH_BAD := $(STRETCH_DIR)/bad
+
+repair-power-fails:
+	@mkdir -p $(STRETCH_BAD) && rm -f $(STRETCH_BAD)/missing.saif
+	@if $(STRETCH_POWER) --out $(STRETCH_BAD) --case "no such case" > $(STRETCH_BAD)/empty.log 2>&1; then \
+	    cat $(STRETCH_BAD)/empty.log; echo "stretch_power passed an empty window"; exit 1; \
+	elif grep -q "never entered the stretch, so the window is empty" $(STRETCH_BAD)/empty.log; then \
+	    echo "stretch_power refused an empty window, as it must"; \
+	else \
+	    cat $(STRETCH_BAD)/empty.log; echo "stretch_power failed on an empty window, but not for it"; exit 1; \
+	fi
+	@if $(STRETCH_POWER) --out $(STRETCH_BAD) --activity $(STRETCH_BAD)/missing.saif > $(STRETCH_BAD)/missing.log 2>&1; then \
+	    cat $(STRETCH_BAD)/missing.log; echo "stretch_power passed a missing activity file"; exit 1; \
+	elif grep -q "no activity file" $(STRETCH_BAD)/missing.log; then \
+	    echo "stretch_power refused a missing activity file, as it must"; \
+	else \
+	    cat $(STRETCH_BAD)/missing.log; echo "stretch_power failed on a missing activity file, but not for it"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------

@@ -6,9 +6,10 @@ source flow/settings.tcl
 set out_dir $build_dir/views
 file mkdir $out_dir
 
-# A session with VIEW_CORNER set to SS or FF writes that corner's timing model
-# and parasitics. One without it writes the abstract, the netlist and the
-# constraints of each mode, and then the list of views.
+# A session with VIEW_CORNER set to SS, TT or FF writes that corner's
+# parasitics, and at SS and FF its timing model. One without it writes the
+# abstract, the netlist and the constraints of each mode, and then the list of
+# views.
 set view_corner ""
 if {[info exists ::env(VIEW_CORNER)]} { set view_corner $::env(VIEW_CORNER) }
 
@@ -22,11 +23,11 @@ if {$view_corner ne ""} {
     # the fast model the slow clock-to-output, which hides hold misses at the
     # top.
     set corner ""
-    foreach {name tag} $corners {
+    foreach {name tag} [concat $corners {typical TT}] {
         if {$tag eq $view_corner} { set corner $name }
     }
     if {$corner eq ""} {
-        error "views: VIEW_CORNER is $view_corner, not one of [dict values $corners]"
+        error "views: VIEW_CORNER is $view_corner, not one of [dict values $corners] TT"
     }
     define_corners $corner
     foreach lib [corner_libs $view_corner] { read_liberty -corner $corner $lib }
@@ -48,8 +49,11 @@ if {$view_corner ne ""} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
     write_spef $out_dir/${design}_$view_corner.spef
 
-    write_timing_model -corner $corner -library_name ${design}_$view_corner \
-        $out_dir/${design}_$view_corner.lib
+    # The typical corner serves the loop report only and gets no model.
+    if {$view_corner in [dict values $corners]} {
+        write_timing_model -corner $corner -library_name ${design}_$view_corner \
+            $out_dir/${design}_$view_corner.lib
+    }
     report_clock_latency -digits 1
 
 } else {
@@ -100,10 +104,14 @@ if {$view_corner ne ""} {
     # List of views
     # ------------------------------------------------------------------------
 
+    set views [list $design.gds $design.lef $design.v ${design}_pin_order.txt \
+                   ${design}_func.sdc ${design}_shift.sdc ${design}_SS.lib ${design}_FF.lib]
+    foreach tag {SS TT FF} { lappend views ${design}_$tag.spef }
+    foreach tag {SS TT FF} { lappend views ${design}_loop_$tag.rpt }
+
     set report [open $out_dir/views.rpt w]
     puts $report [format "%-28s %12s" view bytes]
-    foreach name [list $design.lef $design.v ${design}_func.sdc ${design}_shift.sdc \
-                      ${design}_SS.lib ${design}_FF.lib ${design}_SS.spef ${design}_FF.spef] {
+    foreach name $views {
         if {![file exists $out_dir/$name]} {
             close $report
             error "views: $out_dir/$name is missing"

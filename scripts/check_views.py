@@ -7,8 +7,15 @@ import re
 import sys
 from pathlib import Path
 
-VIEW_NAMES = ["{d}.lef", "{d}.v", "{d}_func.sdc", "{d}_shift.sdc",
-              "{d}_SS.lib", "{d}_FF.lib", "{d}_SS.spef", "{d}_FF.spef"]
+import pin_order
+
+LOOP_CORNERS = ["SS", "TT", "FF"]
+LOOP_PATHS = ["residual_to_factor", "factor_to_residual", "residual_to_residual", "loop_through_factor"]
+VIEW_NAMES = (["{d}.gds", "{d}.lef", "{d}.v", "{d}_pin_order.txt", "{d}_func.sdc", "{d}_shift.sdc",
+               "{d}_SS.lib", "{d}_FF.lib"]
+              + [f"{{d}}_{corner}.spef" for corner in LOOP_CORNERS]
+              + [f"{{d}}_loop_{corner}.rpt" for corner in LOOP_CORNERS])
+GDS_HEADER = bytes([0x00, 0x06, 0x00, 0x02])
 
 
 # ----------------------------------------------------------------------------
@@ -121,6 +128,105 @@ def check_lef(path, design, die_width, die_height, grid, ports):
     print(f"lef      {path.name}: MACRO {design} SIZE {size}, {len(pins)} pins, "
           f"{obstruction_count} obstructions on {len(obstructions)} layers")
     return faults
+
+
+# ----------------------------------------------------------------------------
+# LEF pins against the written pin order
+# ----------------------------------------------------------------------------
+
+def pin_place(rect, width, height, grid):
+    """Edge, centre along it, width along it and depth into the die of a pin shape."""
+    x1, y1, x2, y2 = rect
+    if abs(x1) <= grid:
+        return "west", (y1 + y2) / 2, y2 - y1, x2
+    if abs(x2 - width) <= grid:
+        return "east", (y1 + y2) / 2, y2 - y1, width - x1
+    if abs(y1) <= grid:
+        return "south", (x1 + x2) / 2, x2 - x1, y2
+    if abs(y2 - height) <= grid:
+        return "north", (x1 + x2) / 2, x2 - x1, height - y1
+    return None
+
+
+def check_pin_order(path, design, order_path, ports, grid):
+    faults = []
+    size, pins, _ = read_lef(path, design)
+    if size is None:
+        return [f"{path}: MACRO {design} has no SIZE"]
+    order = {entry["port"]: entry for entry in pin_order.load(order_path)}
+    signal_pins = {name: layers for name, layers in pins.items()
+                   if ports.get(name, "SIGNAL") not in ("POWER", "GROUND")}
+
+    unplaced = sorted(set(signal_pins) - set(order))
+    if unplaced:
+        faults.append(f"{path}: {len(unplaced)} pins that {order_path} does not place, first {unplaced[:5]}")
+    absent = [port for port in order if port not in signal_pins]
+    if absent:
+        faults.append(f"{path}: {len(absent)} ports of {order_path} without a PIN, first {absent[:5]}")
+
+    misplaced = []
+    tolerance = 0.001
+    for port, entry in order.items():
+        if port not in signal_pins:
+            continue
+        want = (f"{entry['edge']} {entry['layer']} {entry['position_um']:.3f} um, "
+                f"{pin_order.PIN_WIDTH_UM} wide, {pin_order.PIN_DEPTH_UM} deep")
+        shapes = [(layer, rect) for layer, rects in signal_pins[port].items() for rect in rects]
+        if len(shapes) != 1:
+            misplaced.append(f"pin order: {port} has {len(shapes)} shapes, where the pin order has one "
+                             f"at {want}")
+            continue
+        layer, rect = shapes[0]
+        place = pin_place(rect, size[0], size[1], grid)
+        if place is None:
+            misplaced.append(f"pin order: {port} at {rect} on {layer} touches no edge, "
+                             f"where the pin order has {want}")
+            continue
+        edge, centre, width, depth = place
+        if (edge != entry["edge"] or layer != entry["layer"]
+                or abs(centre - entry["position_um"]) > tolerance
+                or abs(width - pin_order.PIN_WIDTH_UM) > tolerance
+                or abs(depth - pin_order.PIN_DEPTH_UM) > tolerance):
+            misplaced.append(f"pin order: {port} is at {edge} {layer} {centre:.3f} um, "
+                             f"{width:.3f} wide, {depth:.3f} deep, where the pin order has {want}")
+    if misplaced:
+        faults.append(f"{path}: {len(misplaced)} of {len(order)} pins are off the written pin order, "
+                      f"the first {min(len(misplaced), 10)} below")
+        faults += misplaced[:10]
+    print(f"pins     {path.name}: {len(order) - len(absent) - len(misplaced)} of {len(order)} pins "
+          f"in the order of {order_path.name}")
+    return faults
+
+
+# ----------------------------------------------------------------------------
+# Loop reports
+# ----------------------------------------------------------------------------
+
+def check_loop_report(path):
+    rows = {}
+    in_table = False
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if words[:3] == ["path", "setup_ps", "hold_ps"]:
+                in_table = True
+            elif in_table and not words:
+                break
+            elif in_table:
+                try:
+                    rows[words[0]] = (float(words[1]), float(words[2]))
+                except (IndexError, ValueError):
+                    return [f"{path}: cannot read the slack row {line.strip()!r}"]
+    if not in_table:
+        return [f"{path}: no slack table"]
+    missing = [name for name in LOOP_PATHS if name not in rows]
+    if missing:
+        return [f"{path}: the slack table has no row for {', '.join(missing)}"]
+    setup, hold = rows["loop_through_factor"]
+    direct_setup, direct_hold = rows["residual_to_residual"]
+    print(f"loop     {path.name}: through the factor setup {setup:.1f} hold {hold:.1f} ps, "
+          f"residual to residual setup {direct_setup:.1f} hold {direct_hold:.1f} ps")
+    return []
 
 
 # ----------------------------------------------------------------------------
@@ -282,6 +388,7 @@ def main():
     parser.add_argument("--design", default="rlnc_decoder")
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--untimed", action="append", default=[])
+    parser.add_argument("--lef", type=Path, help="abstract in place of the folder's")
     parser.add_argument("--slow", type=Path, help="slow model in place of the folder's")
     parser.add_argument("--fast", type=Path, help="fast model in place of the folder's")
     args = parser.parse_args()
@@ -297,8 +404,16 @@ def main():
         print(f"check_views: FAIL, {len(faults)} faults")
         return 1
 
+    with open(args.views / f"{design}.gds", "rb") as stream:
+        if stream.read(4) != GDS_HEADER:
+            faults.append(f"{args.views / f'{design}.gds'}: no GDSII header record")
+
     die_width, die_height, grid, ports = read_def(args.def_file)
-    faults += check_lef(args.views / f"{design}.lef", design, die_width, die_height, grid, ports)
+    lef_path = args.lef or args.views / f"{design}.lef"
+    faults += check_lef(lef_path, design, die_width, die_height, grid, ports)
+    faults += check_pin_order(lef_path, design, args.views / f"{design}_pin_order.txt", ports, grid)
+    for corner in LOOP_CORNERS:
+        faults += check_loop_report(args.views / f"{design}_loop_{corner}.rpt")
 
     slow_path = args.slow or args.views / f"{design}_SS.lib"
     fast_path = args.fast or args.views / f"{design}_FF.lib"
