@@ -44,6 +44,12 @@ foreach inst [$block getInsts] {
 # Clock trees
 # ----------------------------------------------------------------------------
 
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach inst [$block getInsts] {
+    if {[string match $clock_gate_pattern [[$inst getMaster] getName]]} { $inst swapMaster $gate_master }
+}
+detailed_placement
+
 clock_tree_synthesis \
     -buf_list             $clock_buffers \
     -root_buf             $clock_root_buffer \

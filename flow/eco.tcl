@@ -68,6 +68,47 @@ set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
 global_route -start_incremental
+
+# Each data input reaches its boundary register through its port buffer and
+# the hold buffers that the repair on global routes put behind it. That
+# repair read the clock wires late and padded past need, which costs setup at
+# SS. Each chain is cut back one buffer at a time from the register's end
+# while hold at FF keeps the trim margin above the ECO's own. The merged net
+# keeps the parasitics of its driving part only, so its hold reads low until
+# it is routed again, which errs on the safe side.
+proc hold_chain {net} {
+    set chain {}
+    while {1} {
+        set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : 0} }] 0]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        if {[string match hold* [$inst getName]]} { lappend chain [$inst getName] }
+        set net [[$inst findITerm Y] getNet]
+    }
+    return $chain
+}
+
+proc port_hold_slack {port} {
+    set paths [find_timing_paths -from [get_ports $port] -path_delay min -corner fast -group_path_count 1]
+    if {![llength $paths]} { return "" }
+    get_property [lindex $paths 0] slack
+}
+
+set trimmed 0
+foreach port [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready ring_in_data[*] ring_in_valid}] {
+    set name  [get_full_name $port]
+    set chain [hold_chain [[$block findBTerm $name] getNet]]
+    while {[llength $chain]} {
+        set slack [port_hold_slack $name]
+        if {$slack eq "" || $slack < $eco_hold_margin + $eco_hold_trim} break
+        remove_buffers [list [lindex $chain end]]
+        set chain [lrange $chain 0 end-1]
+        incr trimmed
+    }
+}
+puts "eco: $trimmed hold buffers taken off the input ports"
+
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 source flow/scan_hold.tcl
@@ -137,6 +178,7 @@ set report [open $out_dir/eco.rpt w]
 puts $report "routed_setup_slow_ps     [format %.1f $routed_setup]"
 puts $report "routed_hold_fast_ps      [format %.1f $routed_hold]"
 puts $report "rerouted_nets            $rerouted"
+puts $report "trimmed_hold_buffers     $trimmed"
 puts $report "antenna_violations       $antenna_count"
 puts $report "router_violations        $drc_count"
 puts $report "setup_wns_slow_ps        [format %.1f [worst_slack -max -corner slow]]"

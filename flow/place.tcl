@@ -48,6 +48,19 @@ global_placement -timing_driven -density $place_density -random_seed $placement_
 
 source flow/scan_stitch.tcl
 
+# The later repairs would take a port buffer out where it saves a stage, as
+# on m_axis_tready, and leave the port driving logic directly, so every port
+# buffer is kept from here on, once the chains are stitched.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} { set_dont_touch [get_cells [$inst getName]] }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------

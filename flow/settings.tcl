@@ -128,12 +128,18 @@ set placement_seed    1
 # registers, so every branch is made of a few strong stages rather than of
 # long wires or chains of small cells, and the branches of the west and east
 # port registers track the rest at both corners. The skew bound keeps the
-# builder from spending skew on timing beyond what the port budgets allow.
+# builder from spending skew on timing, and leaves about 10 ps of the 30 ps
+# target for routing and repair.
 set clock_buffers      {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_root_buffer  BUFx16f_ASAP7_75t_R
 set clock_cluster_size 40
-set clock_max_skew     30
+set clock_max_skew     20
 set clock_gate_pattern ICG*
+
+# The clock gates come from the RTL as ICGx1, too weak for the root of a tree
+# of 128 to 1,060 registers: as ICGx4 they shorten every gated branch, and
+# the free-running branches, balanced against them, with it.
+set clock_gate_cell    ICGx4_ASAP7_75t_R
 
 # SRAM clocks lead the registers that drive them, which covers the macros'
 # input hold without delay cells. Their small tree keeps the smaller buffers,
@@ -163,10 +169,12 @@ set route_layer_adjustments {M2-M7 0.25}
 # global route may still miss for detailed routing to start, ps. Global routes
 # read the clock wires and the long write-data wires from the ingress to the
 # east banks later than extraction does (register skew 97.5 ps on global
-# routes against 43.9 ps extracted, run route_eco), and the ECO on extracted
-# wires closes what remains, so setup may miss by up to 50 ps here.
+# routes against 43.9 ps extracted, run route_eco; setup -42.6 ps on global
+# routes against +34.3 ps after detailed routing, run route_margins), and the
+# ECO on extracted wires closes what remains, so setup may miss by up to 60 ps
+# here.
 set route_setup_margin 5
-set route_setup_reach  50
+set route_setup_reach  60
 set route_hold_reach   5
 
 # ----------------------------------------------------------------------------
@@ -176,6 +184,11 @@ set route_hold_reach   5
 # Margins of the last repair, on extracted wires, ps
 set eco_setup_margin   5
 set eco_hold_margin    3
+
+# A hold buffer comes off an input port's chain only while the port's hold
+# slack at FF exceeds the margin by this much, more than one buffer's delay
+# there, ps
+set eco_hold_trim      20
 
 # ----------------------------------------------------------------------------
 # Finish
