@@ -71,7 +71,36 @@ stood, gave the four cases below.
              and is released twice.
 === ======== ======================================================= =====================================================
 
-3. Coverage
+3. Third Review
+===============
+
+A third review took only the requirements and the changed sections of the
+plan: the clock structure, the insertion-delay and port-register targets,
+the shift clocks, the 2:1 outline and the written pin order. It ran while the
+first layout runs on them went on. It worked the ingress, egress and
+m_axis_tready windows at SS and FF, every pin position against the tracks
+and the edge, the two lockup-latch links at both corners, and the outline
+arithmetic, and found the four cases below. The shift links, the port paths
+and the pin positions showed no fault.
+
+=== ======== ======================================================= =====================================================
+#   Severity Failing case                                            Fix
+=== ======== ======================================================= =====================================================
+17  medium   Eight pairs of 16.72 um banks with pin channels of      The channel is derived from the core: 8.964 um with
+             about 10 um need 347.5 um, but the core is 340.848 um   pairs 0.048 um apart (section 8, item 1).
+             wide.
+18  low      The margin note gave the die as 4.32 um wider than      4.752 um (88 sites), split as a 4.320 um west margin,
+             8-row margins all round make it; it is 4.752 um.        on the grid of sites and tracks, and a 4.752 um east
+                                                                     margin (section 8).
+19  low      The 60 ps SRAM clock lead was charged to the read       The write and address row carries the lead, about
+             paths, which gain it; the write and address paths       590 ps for the write mux (section 7).
+             lose it, and their row had no total.
+20  low      The ingress window was given as about 250 ps in one     One figure each, 269 and 450 ps, derived in section
+             place and 269 ps in another; m_axis_tready's about      7.1.
+             435 ps works out to 450.
+=== ======== ======================================================= =====================================================
+
+4. Coverage
 ===========
 
 Bench runs are named by their plusargs, and each case inside a run prints
@@ -99,4 +128,9 @@ its name. Model tests are in ``model/test_model.py``.
 14  run window, case "source 0 missing, repair of sources 1 and 2 ahead of source 2"; model test
 15  run window, case "repair 2 x source 0 + source 1 ahead of source 1"; model test
 16  run window, case "copy of a released source after a truncated slide"; model test
+17  the floorplan stage of run signoff_fourth (bank channel 8.964 um in its floorplan report); the
+    floorplan check, bank pairs back to back
+18  the floorplan check in run signoff_fourth: die aspect, die area and core outline with its margins
+19  run signoff_fourth, slack at SS of the SRAM write and address paths; the clock report's SRAM lead
+20  run signoff_fourth, slack at SS of the ingress and m_axis_tready port paths
 === ====================================================================================================

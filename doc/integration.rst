@@ -2,93 +2,437 @@
 RLNC Decoder Partition: Integration Notes
 =========================================
 
+``rlnc_decoder`` is delivered as one flat hardened block with its 18 SRAM
+macros inside and no sub-block. The top places eight instances of it. Each
+instance runs core_clk at 900 ps and ring_clk at 10 ns, routes its signals
+on M1 to M7 and takes its supply at M7 pins. The figures below come from
+the layout that run signoff_fourth signed off and from the sign-off report
+of that run.
+
 1. Hand-off Views
 =================
 
-The partition is delivered as one hardened block, ``rlnc_decoder``, with no
-sub-block. ``make views`` writes its views from the final database into
-``build/flow/views/``, and ``make gds`` writes the GDS into
-``build/flow/final/``. None of them is kept in the repository.
+``make views`` writes the views of the routed block into
+``build/flow/views/``. Each corner is handled in a separate session with
+only that corner's Liberty loaded, which writes the SPEF of the corner and,
+at SS and FF, its timing model. The residual-loop report of each corner
+then times that SPEF. A last session writes the abstract, the netlist and
+the constraints of each mode, lists the views with their sizes in
+``views.rpt`` and stops if one of them is missing. The GDS and the written
+pin order are copied in beside them. No view is kept in the repository.
 
-The table lists the views.
+The views are listed below.
 
-============================ ==================================================
-File                         Content
-============================ ==================================================
-rlnc_decoder.gds             layout with the cells' and macros' layouts merged
-rlnc_decoder.lef             abstract: outline, pins, supply straps, obstructions
-rlnc_decoder.v               routed netlist without taps and fill
-rlnc_decoder_SS.lib          timing model at SS, written with only SS loaded
-rlnc_decoder_FF.lib          timing model at FF, written with only FF loaded
-rlnc_decoder_SS.spef         extracted parasitics of the routed block
-rlnc_decoder_FF.spef         the same at FF (the kit has one set of RC rules)
-rlnc_decoder_func.sdc        mode func as the timer holds it
-rlnc_decoder_shift.sdc       mode shift as the timer holds it
-============================ ==================================================
+================================ ==========================================================
+File                             Content
+================================ ==========================================================
+rlnc_decoder.gds                 layout with the layouts of the cells and macros merged in
+rlnc_decoder.lef                 abstract with outline, signal pins, M7 supply pins and
+                                 obstructions
+rlnc_decoder.v                   routed netlist without tap and filler cells
+rlnc_decoder_pin_order.txt       written pin order of the layout (section 3.1)
+rlnc_decoder_func.sdc            mode func as the timer holds it, with the port budgets
+                                 bound to their reference pins
+rlnc_decoder_shift.sdc           mode shift, written in the same way
+rlnc_decoder_SS.lib              timing model of mode func at SS
+rlnc_decoder_FF.lib              timing model of mode func at FF
+rlnc_decoder_SS.spef             extracted parasitics, written in the SS session
+rlnc_decoder_TT.spef             extracted parasitics, written in the TT session
+rlnc_decoder_FF.spef             extracted parasitics, written in the FF session
+rlnc_decoder_loop_SS.rpt         residual-loop paths at SS (section 2)
+rlnc_decoder_loop_TT.rpt         residual-loop paths at TT
+rlnc_decoder_loop_FF.rpt         residual-loop paths at FF
+================================ ==========================================================
 
-``scripts/check_views.py`` checks the abstract against the DEF (outline and
-every port), each model for its cell, pins and clocked arcs, and that every
-clock-to-output arc at SS is slower than at FF. ``make views-fails`` gives it
-the FF model as the SS one, which it must refuse.
+The kit has one set of extraction rules, so the three SPEF files hold the
+same parasitics to the rounding of a few values. The typical corner has a
+SPEF and a loop report but no model. The SDC files keep the port drivers
+and loads with which the block was closed, and their driving cells name no
+library, so that a session at either corner reads them. Two further
+reports, ``rlnc_decoder_scan_links_SS.rpt`` and
+``rlnc_decoder_scan_links_FF.rpt``, time the lockup-latch links of mode
+shift (section 4.3).
 
-2. Physical Data
-================
+1.1 View check
+--------------
 
-The die is 345.168 x 174.960 um. Ingress pins are on the west edge and
-egress pins on the east edge, on M4, in the band under the bank strip.
-Ring, scan, clock and reset pins are on the south edge, on M5. The block
-routes signals on M1 to M7 and has no shape on M8 or M9, so the top can
-route over it on M8 and M9.
+``make views`` ends with ``scripts/check_views.py``, which reads the views
+with the final DEF and fails on any of the faults below. A view that
+cannot be read fails the check as well.
 
-VDD and VSS are pins on M7 straps, 0.544 um wide at a 10.8 um pitch, that
-run north to south over the whole core. The top joins them from M8 straps.
-The static drop of the block, fed at those straps, is given in the README
-with the run that measured it.
+=================== ==================================================================
+Item                Fault
+=================== ==================================================================
+files               a view of the table above missing or empty
+GDS                 no GDSII header record
+abstract            a SIZE other than the die of the DEF, a port without a PIN, a PIN
+                    that is no port, a PIN without a shape, or an obstruction over
+                    the whole die on a pin layer
+pin order           a signal pin with more than one shape, off the edge, layer or
+                    position of the written pin order by more than 1 nm, or not
+                    0.024 um wide and 0.384 um deep, or a port on one side only
+loop reports        no slack table, or a table without one of its rows
+models              a port without a pin, a port other than the clocks and
+                    ``scan_en`` without an arc to core_clk or ring_clk, or a clock
+                    with no arc
+corners             SS and FF models with different clock-to-output arcs, or an
+                    arc that is not slower at SS than at FF
+=================== ==================================================================
 
-3. Clocks and Port Budgets
-==========================
+``make views-fails`` runs two bad cases and fails unless each is refused
+for its intended fault. ``views-models-fails`` gives the check the FF model
+in place of the SS one, which must be refused for its clock-to-output arcs.
+``views-pins-fails`` gives it a copy of the abstract with the pins of
+``s_axis_tdata[0]`` and ``s_axis_tdata[1]`` traded, which must be refused
+for both pins against the written pin order.
 
-The models include the block's clock insertion delay in their arcs. The
-table gives the delays from the extracted routed block (ECO stage of the
-run in the README).
+2. Residual-Loop Timing
+=======================
 
-============ ======== ============= ============== =============
-Clock        Corner   registers     SRAM clocks    register skew
-============ ======== ============= ============== =============
-core_clk     SS       379.1 ps      323.3 ps       43.9 ps
-core_clk     FF       197.8 ps      181.6 ps       41.1 ps
-ring_clk     SS       106.5 ps                     12.4 ps
-ring_clk     FF       57.7 ps                      6.9 ps
-============ ======== ============= ============== =============
+The eliminator applies one pivot a cycle. The residual register forms the
+next factor through a column select, one multiply and an XOR, and the
+factor register updates the 512-bit residual through a broadcast, an
+AND-XOR and an XOR (*RLNC Decoder Partition: Design Specification*,
+section 4.2). The two halves of this loop set the clock.
 
-The port budgets of the design specification, section 7, count from the
-register of the block whose clock arrival is nearest the mean of its clock.
-The written SDC files bind each budget to that register's clock pin, so they
-serve to time the block from its netlist and SPEF. A top that reads the
-Liberty models gives the ports its own budgets.
+The table gives the worst slack in ps of each part of the loop at each
+corner, from the loop reports of run signoff_fourth. Each corner is timed
+on its SPEF with the functional constraints and propagated clocks.
 
-The models leave out the ``set_max_delay`` bounds between core_clk and
-ring_clk, which the model writer does not carry, so the top must not rely
-on the models for the register crossing. The crossing is wholly inside the
-block and closed there.
+====================== ========== ========== ========== ========== ========== ==========
+Path                   SS setup   SS hold    TT setup   TT hold    FF setup   FF hold
+====================== ========== ========== ========== ========== ========== ==========
+residual to factor     50.2       248.9      303.3      162.7      447.5      112.6
+factor to residual     112.7      172.6      348.7      115.8      459.4      76.3
+residual to residual   254.1      122.1      468.3      79.4       579.8      53.2
+====================== ========== ========== ========== ========== ========== ==========
 
-Every arc through an SRAM rests on the macros' typical-only views under a
-10% derate, so those figures are estimates.
+None of these paths passes through an SRAM, and none of the slacks is an
+estimate.
 
-4. Test
-=======
+3. Outline and Pins
+===================
 
-Scan shifts at 10 ns on both clocks with ``scan_en`` at 1 and both resets
-held inactive. There are 16 chains of 883 to 884 flops, ``scan_in[i]`` to
-``scan_out[i]``. Each flop passes its scan input on inverted (the scan flops
-have only QN), so a chain of odd length inverts the pattern. One chain holds
-the 216 ring_clk flops between two lockup latches. ``scan_out`` is tied low
-in the RTL and connected by the layout.
+The die is 349.920 x 174.960 um (2:1, 61,222 um2). Its outline is given
+below.
 
-5. Resets
+================= ======================== ===================================
+Item              Value                    Note
+================= ======================== ===================================
+Die               349.920 x 174.960 um     origin at the south-west corner
+Core              340.848 x 170.640 um     origin at (4.320, 2.160) um
+West margin       4.320 um                 80 sites
+East margin       4.752 um                 88 sites
+South, north      2.160 um                 8 rows
+margin
+================= ======================== ===================================
+
+3.1 Signal pins
+---------------
+
+Every signal pin is one rectangle on a track of its layer, 0.024 um wide
+along the edge and 0.384 um deep into the die. The pins are placed from a
+written pin order, which goes with the views and gives the position of
+each bit. Positions are pin centres along the edge, measured from the
+south-west corner of the die (y on the west and east edges, x on the south
+edge).
+
+The pin groups are listed below by edge. The north edge has no pins.
+
+====== ===== ============================================ ========== ========================
+Edge   Layer Ports, in order                              Pitch      Stretch
+====== ===== ============================================ ========== ========================
+west   M4    s_axis_tvalid, s_axis_tlast, s_axis_tready,  0.576 um   6.012 to 80.892 um
+             s_axis_tdata[0:127]
+east   M4    m_axis_tready, m_axis_tvalid, m_axis_tlast,  0.576 um   6.012 to 80.892 um
+             m_axis_tdata[0:127]
+south  M5    scan_in[k], scan_out[k], k = 0 to 15         4.800 um   12.588 to 336.924 um
+south  M5    scan_en, core_clk, core_rst_n                2.400 um   172.572 to 177.372 um
+south  M5    ring_in_valid, ring_in_data[0:15],           0.384 um   210.828 to 224.268 um
+             ring_rst_n, ring_clk, ring_out_data[0:15],
+             ring_out_valid
+====== ===== ============================================ ========== ========================
+
+The stream pins lie below the bank strip. At a pitch of 12 M4 tracks they
+leave 11 free tracks between neighbours for wires of the top. Each scan
+pair stands at the foot of the stripe of the core that holds its chain,
+scan_in[k] on the M5 track nearest 4.32 + 21.303 (k + 0.5) - 2.4 um and
+scan_out[k] 4.8 um east of it. The ring enters from the previous node at
+the west end of its group and leaves for the next node at the east end.
+
+3.2 Supply pins and the layers above
+------------------------------------
+
+VDD and VSS are pins on the M7 straps of the block grid. There are 32
+straps of each, 0.544 um wide at a pitch of 10.8 um, running north to south
+from y = 2.151 to 172.809 um. Each VSS strap lies 0.544 um west of a VDD
+strap, and the first pair spans x = 6.048 to 7.680 um. The top lands its M8
+straps on them across their length.
+
+The block routes signals and supply on M1 to M7 and has no shape on M8 or
+M9. The abstract obstructs M1 to M7 with the shapes of the block merged,
+which leaves gaps between them. The block was extracted without wires of
+the top in those gaps or above it. The top therefore keeps its cells and
+its M1 to M7 wires out of the outline and routes over the block on M8 and
+M9 only. The coupling of such M8 wires to the M7 straps and wires of the
+block is in no view, and the top keeps them to its supply straps and to
+nets that can take that coupling.
+
+4. Clocks
 =========
 
-``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
-through a two-flop synchronizer in their own domain, so the top may drive
-them from any clock. Their behavior is given in the interface
-specification, section 6.
+The top drives core_clk into its pin at 174.972 um, in the middle of the
+south edge, where the tree of the block starts from a BUFx16f root.
+ring_clk enters at 217.740 um, in the middle of the ring group, and drives
+a separate tree. In mode func the two clocks are asynchronous. The
+register crossing between them is closed inside the block with two-flop
+synchronizers and held data, and the top needs no relation between them.
+
+4.1 Insertion delay
+-------------------
+
+The table gives the insertion delay of each tree from its pin, on the
+routed block with extracted parasitics at the ECO stage of run
+signoff_fourth. The arrival at a clock pin is taken midway between its
+early and late arrival, and the skew is the spread over the registers.
+
+======== ====== ========== ========== ========== ========== ========== ================
+Clock    Corner Registers  Mean       Earliest   Latest     Skew       SRAM clock pins
+======== ====== ========== ========== ========== ========== ========== ================
+core_clk SS     13,933     349.1 ps   330.8 ps   367.8 ps   37.0 ps    315.8 ps (12.4)
+core_clk FF     13,933     193.4 ps   181.8 ps   206.6 ps   24.9 ps    175.2 ps (8.0)
+ring_clk SS     216        104.6 ps   93.7 ps    105.2 ps   11.6 ps
+ring_clk FF     216        56.5 ps    50.6 ps    57.2 ps    6.6 ps
+======== ====== ========== ========== ========== ========== ========== ================
+
+The SRAM column gives the mean arrival at the 18 macro clock pins, with
+their spread in parentheses. The macros are clocked 33.2 ps (SS) and
+18.2 ps (FF) ahead of the register mean.
+
+The top tree must deliver core_clk to the pin earlier than to the top
+registers by the register mean of the block at each corner, so that the
+registers of the block are clocked together with the top registers that
+face them. The same holds for ring_clk. A top that times the block from
+its Liberty models finds the insertion delay inside the arcs of the models.
+
+4.2 Port register groups
+------------------------
+
+The port budgets count from the register nearest the mean (section 5).
+The offset of a port register from the mean therefore adds to or takes
+from the block side of its port paths. The offsets of the port register
+groups, from the same report, are given below as the mean of the group with
+its range. A positive offset is a later clock.
+
+============= ======== ========= ========================== ==========================
+Group         Clock    Registers Offset at SS               Offset at FF
+============= ======== ========= ========================== ==========================
+ingress       core_clk 130       +0.8 (-10.1 to +7.1) ps    +10.5 (+1.6 to +12.2) ps
+ingress_ready core_clk 1         +7.3 ps                    +12.0 ps
+egress        core_clk 130       -10.4 (-13.6 to +0.6) ps   -6.0 (-9.8 to +2.8) ps
+egress_ready  core_clk 148       -9.4 (-14.6 to +7.9) ps    -5.7 (-9.8 to +5.3) ps
+ring_in       ring_clk 62        +0.2 (-0.6 to +0.6) ps     +0.1 (-0.5 to +0.8) ps
+ring_out      ring_clk 17        +0.3 (-0.3 to +0.6) ps     +0.4 (-0.3 to +0.8) ps
+============= ======== ========= ========================== ==========================
+
+The ingress group holds the registers that capture ``s_axis_tdata``,
+``s_axis_tvalid`` and ``s_axis_tlast``, and ingress_ready the one that
+drives ``s_axis_tready``. The egress group drives ``m_axis_tdata``,
+``m_axis_tvalid`` and ``m_axis_tlast``, and egress_ready holds the
+registers that ``m_axis_tready`` reaches. The ring groups capture and drive
+the ring ports.
+
+4.3 Clocks in scan shift
+------------------------
+
+In mode shift the tester drives core_clk and ring_clk from one 100 MHz
+timing edge, both rising at 0 and falling at 5 ns, in phase at the pins
+(design specification, section 6). The shift constraints define the two
+clocks in this way. The chain that holds the ring section passes between
+the clocks on the links out of its two lockup latches, which keep at least
+4,385.1 ps of setup slack and 4,765.5 ps of hold slack at SS and FF in the
+link reports of run signoff_fourth. Any skew that the top puts between the
+two clock pins is taken from these slacks.
+
+5. Port Budgets
+===============
+
+A budget is the part of the clock period left to the logic and wires
+outside the block. It is counted from the clock edge at the reference
+register of the block, and the path inside the block from or to the pin
+takes the rest. The budgets are given below, each for input and output
+delay alike.
+
+========== =============================================== ========= ========== ===========
+Interface  Ports                                           Clock     Budget     Of period
+========== =============================================== ========= ========== ===========
+ingress    s_axis_tdata, s_axis_tvalid, s_axis_tlast (in), core_clk  585 ps     65%
+           s_axis_tready (out)
+egress     m_axis_tdata, m_axis_tvalid, m_axis_tlast       core_clk  360 ps     40%
+           (out), m_axis_tready (in)
+ring       ring_in_data, ring_in_valid (in),               ring_clk  4.5 ns     45%
+           ring_out_data, ring_out_valid (out)
+scan       scan_en, scan_in (in), scan_out (out)           core_clk  405 ps     45%
+========== =============================================== ========= ========== ===========
+
+In mode shift each port has 4.5 ns of the 10 ns period of its clock. The
+minimum delay of all ports is 0. An input must not change before the clock
+edge at the reference register, and an output changes no earlier than that
+edge. The paths of the top therefore carry their hold time and any
+lateness of the top clock against the reference. The resets have no
+clocked budget (section 7.2).
+
+The reference register of each clock is the register whose clock arrival
+lies nearest the mean of its clock at all corners, that is, the one whose
+largest distance from the mean over SS and FF is least. The written SDC
+files bind each budget to its clock pin with ``-reference_pin``, and time
+the block from its netlist and SPEF without the script that chooses it. The
+reference pins of run signoff_fourth are listed below.
+
+======== ====================================================================
+Clock    Reference clock pin
+======== ====================================================================
+core_clk ``u_ingress.header_vector[283]$_DFF_P_/CLK``
+ring_clk ``u_reg_cdc.hold_write_data[25]$_DFFE_PP_/CLK``
+======== ====================================================================
+
+5.1 What the models leave out
+-----------------------------
+
+The Liberty models describe mode func at SS and FF. They leave out three
+things, which the top supplies itself or times from the netlist.
+
+* The ``set_max_delay`` bounds between core_clk and ring_clk, which the
+  model writer does not carry. The crossing lies wholly inside the block
+  and is closed there, and the top relies on no model arc for it.
+* Arcs from ``scan_en``, which mode func holds at 0. Mode shift has no
+  model, and the top times it from the netlist, the SPEF and the written
+  shift SDC.
+* The drivers of the input ports. The models were written with the
+  functional constraints read without their driving cells. Their arcs
+  start at the pins, and the drivers of the top apply.
+
+6. Power and IR Drop
+====================
+
+The sign-off measures power at TT in mode func, with the activity of its
+workload run at the functional periods. The power of run signoff_fourth is
+made up as below.
+
+==================== ========================================
+Group                Power
+==================== ========================================
+registers            (figure from run signoff_fourth) mW
+combinational        (figure from run signoff_fourth) mW
+clock                (figure from run signoff_fourth) mW
+SRAMs (estimate)     (figure from run signoff_fourth) mW
+total                (figure from run signoff_fourth) mW
+==================== ========================================
+
+The SRAM share rests on the typical-only Liberty of the macros and on a
+stated 2.0 mW per bank and 1.2 mW per row macro.
+
+The static drop of the block is computed from that power with the supply
+fed at its M7 pins, and is held to 3% of the supply on each rail. The grid
+of the top drops further on the way down to those pins, and the two drops
+add. The M8 and M9 grid of the top may therefore drop no more than 3% less
+the drop of the block at each instance. The figures of run signoff_fourth
+are given below. They are estimates, as is the power they rest on.
+
+====== ===================================== =====================================
+Rail   Drop of the block, fed at M7          Left to the grid of the top
+====== ===================================== =====================================
+VDD    (figure from run signoff_fourth) %    (figure from run signoff_fourth) %
+VSS    (figure from run signoff_fourth) %    (figure from run signoff_fourth) %
+====== ===================================== =====================================
+
+6.1 Back-substitution stretch
+-----------------------------
+
+The sign-off figure is the average over the whole workload. While a repair
+is solved, back-substitution keeps the payload engine and the bank crossbar
+busy, and power and drop stay above that average for the length of the
+stretch. The table compares the stretch of the workload case of erasures
+with full-window repairs with the whole run.
+
+=========== ======================================== ===============================================
+Figure      Whole workload                           Back-substitution stretch
+=========== ======================================== ===============================================
+power       (figure from run signoff_fourth) mW      (figure from the back-substitution script) mW
+drop, VDD   (figure from run signoff_fourth) %       (figure from the back-substitution script) %
+drop, VSS   (figure from run signoff_fourth) %       (figure from the back-substitution script) %
+=========== ======================================== ===============================================
+
+The grid of the top is sized for the stretch rather than the average,
+since any instance may be in one.
+
+7. Test
+=======
+
+The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``,
+stitched after placement in one stripe of the core each and ordered by
+clock leaf once the trees are built. ``scan_en`` at 1 selects the scan
+input of all 14,143 scan flops and holds the 36 clock gates open. It is the
+only test control, and the block has no test-mode pin. ``scan_out`` is tied
+low in the RTL and connected by the layout, and the chains exist only in
+the netlist.
+
+The chains of run signoff_fourth are listed below.
+
+================= ========== ========== ============== =================
+Chains            Flops      On         Lockup         Output
+                             ring_clk   latches
+================= ========== ========== ============== =================
+chain 0           883        0          0              inverted
+chain 8           884        216        2              not inverted
+the 14 others     884        0          0              not inverted
+================= ========== ========== ============== =================
+
+The scan flops (SDFH) have only the inverting output QN, which drives the
+scan input of the next flop, and each flop passes the pattern on inverted.
+A chain of odd length gives out its scan input inverted, and one of even
+length gives it out unchanged. The port buffers and the lockup latches do
+not invert.
+
+Chain 8 holds the ring_clk flops as one section between two lockup latches
+(DLLx1), and begins and ends on core_clk like the others. Each latch is
+clocked by the clock that launches into it, core_clk ahead of the section
+and ring_clk after it. A latch is open while its clock is low. It passes
+the state of the last flop half a period after the launching edge and holds
+it across the next rising edge.
+
+7.1 Shift
+---------
+
+In mode shift the tester holds ``scan_en`` at 1 and both resets inactive,
+and drives both clocks as section 4.3 describes. ``scan_en`` is static in
+both modes, 0 in mode func and 1 through shift. Its paths are timed only in
+mode shift, at 4.5 ns of the 10 ns period, and the tester changes it only
+with the clocks at the shift period. The four flops of the two reset
+synchronizers are asynchronous flops with no scan twin and lie on no chain.
+With both resets held inactive, the synchronized resets stay released
+while the chains shift.
+
+7.2 Resets
+----------
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-flop synchronizer in its domain,
+and the top may drive them from any clock. Their wires inside the block are
+bounded to 900 ps from the pin, and their hold is not checked. The behavior
+of each domain in and after reset is given in the *RLNC Decoder Interface
+Specification*, section 6.
+
+8. Estimates
+============
+
+The SRAM macros have timing and power views at the typical corner only.
+The figures below rest on them and are estimates.
+
+* Every path through a macro, at SS and FF alike, under a 10% derate in
+  place of the 5% of the cells. These are the SRAM write, address and read
+  paths inside the block. No port arc of the models passes through an
+  SRAM, since each port meets a register first.
+* The SRAM share of the power (section 6).
+* The static IR drop, whose SRAM currents come from that power, and the
+  figures of the back-substitution stretch.

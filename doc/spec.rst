@@ -375,8 +375,25 @@ core_clk     900 ps, setup uncertainty 25 ps, hold 8 ps, timed at SS
 ring_clk     10 ns, setup uncertainty 250 ps, hold 8 ps, asynchronous
              to core_clk
 mode func    both clocks at their functional periods, ``scan_en`` at 0
-mode shift   both clocks at 10 ns, ``scan_en`` at 1, 16 chains
+mode shift   both clocks at 10 ns, in phase, ``scan_en`` at 1, 16 chains
 ============ ==========================================================
+
+In mode shift the tester drives ``core_clk`` and ``ring_clk`` from one
+100 MHz timing edge: both rise at 0 and fall at 5 ns, in phase at the pins,
+with ``scan_en`` at 1 and both resets held inactive. The shift constraints
+define the two clocks so, and they are synchronous in that mode. The chain
+that holds the ring section passes between the clocks through a lockup latch
+on the launching clock at each end of the section. Such a latch is open
+while its clock is low, so it passes the last flop's state half a period
+after the launching edge and holds it across the next rising edge. Both
+links are timed for setup and hold at SS and FF like any other scan link.
+The functional paths between the two clocks end on D pins, which capture
+nothing while ``scan_en`` selects the scan input, so the shift constraints
+cut the hold checks of those paths, keep their setup as a bound, and keep
+every path that ends on a scan input or a latch.
+In mode func the clocks stay asynchronous, and the register crossing keeps
+its asynchronous exceptions: no hold check, and wires bounded to one core
+period.
 
 Each reset is asynchronous at its port and passes through a two-flop
 synchronizer wrapper. Every other flop resets synchronously, because ASAP7
@@ -396,6 +413,38 @@ its flops, its ends and its lockup latches, and only the few links between
 leaf groups see the skew of the tree, which would otherwise take a hold
 buffer on most scan links.
 
+6.1 Clock structure
+-------------------
+
+The registers of core_clk lie almost all in the south band, from the
+ingress at the west edge to the egress at the east edge, with the crossbar
+registers of each bank pair in its pin channel. The core_clk pin is
+therefore placed in the middle of the south edge, under the middle of the
+register band, so that no half of the tree starts with a long wire. The
+tree is built from that pin in one piece, so that the branches behind the
+36 clock gates are balanced against the free-running ones, with three cells
+only (BUFx8, BUFx12 and BUFx16f, RVT) in clusters of up to 40 registers.
+Every branch, the ones that reach the port registers at the west and east
+edges included, is then a few strong stages with short wires between them,
+so it changes between corners as the whole tree does. The clock gates, which
+the RTL's wrapper gives as ICGx1, are swapped for ICGx4 of the same function
+before the tree is built: each drives the root of a gated tree of 128 to
+1,060 registers, and the stronger gate shortens the gated branches, to which
+the free-running ones are balanced. The tree is built to a skew of 20 ps,
+which leaves about 10 ps of the 30 ps target for routing and repair.
+
+The SRAM clock pins are taken off before the tree is built. They get a small
+tree of their own, which is hung on the register tree where it leads the
+registers that drive the SRAMs by about 60 ps (section 7). ring_clk has its
+own tree from its pin in the middle of the ring pins.
+
+A trunk built by script, a binary spine from the pin to one tap for each
+bank pair with the trees behind the taps and the gates left to the tree
+builder, was tried and given up: the builder balances only a tree that it
+traces from a clock source, so the subtrees ended up to 338 ps apart, and
+padding the early ones with delay cells took the insertion delay to 484 ps.
+The run is recorded in runs/cts_trunk.rst.
+
 7. Timing Budget
 ================
 
@@ -411,11 +460,14 @@ eliminator, factor to residual          clock-to-q 120, broadcast 220, AND-XOR 2
                                         setup 33, uncertainty 25, derate 40
 eliminator, residual to factor          clock-to-q 120, select 235, multiply 160, XOR 45,      660 of 900
                                         setup, uncertainty and derate 100
-ingress pin to first flop               900 - 585 - 25 - setup                                 about 250
+ingress pin to first flop               900 - 585 - 25 - 21 setup, section 7.1                 269
 SRAM read                               240 clock-to-output (typical view, 10% derate), then
                                         crossbar rotation and a register
-SRAM write                              register, crossbar write mux, 55 setup
-m_axis_tready                           900 - 360 - 25 - setup and derate                      about 435
+SRAM write and address                  900 - 60 lead - 25 - 61 setup (55 with 10% derate)     about 590
+                                        - 126 clock-to-q and derate, for the crossbar write
+                                        mux and its wires
+m_axis_tready                           900 - 360 - 25 - 21 setup - 34 derate on the clock     about 450
+                                        - 10 offset, section 7.1
 ======================================= ====================================================== ==========
 
 The ingress budget leaves room for the boundary flops only, so they sit at
@@ -431,24 +483,63 @@ all.
 
 The SRAM clock pins are taken from the tree about 60 ps ahead of the
 registers that drive them. That gives the 50 ps input hold of the macros
-without delay cells and lengthens the read paths by the same amount, which
-the read budget above covers.
+without delay cells. The read paths gain the 60 ps, and the write and address
+paths lose them, which the write budget above allows for.
 
-The ingress boundary flops lie at the west edge, at the end of long clock
-branches whose wire delay changes little between corners. Against the
-reference pin of the port budgets they were clocked 56 ps early at SS and
-44 ps late at FF in run route_eco, so their input paths need hold delay at
-FF and leave it little room at SS. The repair on global routes sees the clock
-wires tens of ps later than the extracted wires show and pads these paths
-past need, so the last repair of the flow is an ECO on the extracted
-routed design that resizes or removes that padding and routes only the
-nets it changes.
+7.1 Insertion delay and port registers
+--------------------------------------
+
+The port budgets count from the mean clock arrival at the registers of each
+clock. Beyond the point where a port register's clock path leaves that of
+the reference register, the timer derates one path late and the other early
+by 5%, so every port path loses a tenth of the unshared insertion delay L,
+at setup and at hold. With an ingress input's minimum delay of 0, the path to
+a boundary register must carry at FF a delay of at least the flop's hold
+time (about 5 ps), the hold uncertainty (8 ps), 0.1 L at FF and the
+register's offset o from the mean. Each ps of delay added for that at FF
+costs about 2.5 ps at SS: a BUFx4 hold buffer takes 16.5 ps at FF and 40.7 ps
+at SS on extracted wires. At SS the ingress window is
+900 - 585 - 25 - 21 (setup) = 269 ps, which holds the port's input buffer
+and its wire (about 44 ps, 15 ps at FF), 0.1 L at SS, the offset, and the
+hold delay beyond what the input buffer gives by itself.
+
+The clock targets follow from that window. They are measured by the clock
+report of the flow (``flow/clock_report.tcl``), at SS and FF, on the routed
+design with extracted parasitics.
+
+=============================== =============== =============================================
+Target                          Value           Reason
+=============================== =============== =============================================
+Insertion delay of the          at most 340 ps  0.1 L takes at most an eighth of the ingress
+registers at SS                                 window (34 ps), and about 19 ps of hold
+                                                delay at FF, where L is about 0.55 times
+                                                that at SS
+Mean offset of each port        within +-10 ps  an offset early at SS and late at FF costs
+register group from the mean    at SS and FF    10 + 2.5 x 10 = 35 ps of the window at most
+Register skew                   at most 30 ps   the tree's bound, seen as hold delay by short
+                                at SS and FF    paths and scan links
+=============================== =============== =============================================
+
+The port register groups are the registers that capture the ingress data,
+valid and last, the one that drives ``s_axis_tready``, the egress output
+registers, the registers that ``m_axis_tready`` reaches, and the ring input
+and output registers on ring_clk. With these targets the ingress window keeps
+269 - 44 - 34 - 35 - 2.5 x (5 + 8 + 19 - 15) = about 113 ps of margin when
+the hold delay is exactly what FF needs.
+
+The repair on global routes sees the clock wires later than the extracted
+wires show and pads hold past need, so the last repair of the flow is an ECO
+on the extracted routed design. It first takes hold buffers off each input
+port's chain, from the register's end, while hold at FF keeps 20 ps above
+the ECO's margin, then repairs setup and hold, and routes only the nets it
+changes. The figures of the layout against these targets are in the README,
+with the run that measured them.
 
 8. Floorplan
 ============
 
-The outline is a rectangle of aspect 2:1 whose core holds the synthesized
-cells and the macros at 62% utilization. The macro area is
+The outline is a die of aspect 2:1 whose core holds the synthesized cells
+and the macros at 62% utilization. The macro area is
 16 x 16.72 x 84 um plus 2 x 33.25 x 46.8 um, 25,584 um2. It was fixed at
 RTL freeze from the frozen netlist, whose cells cover 10,421.3 um2, as
 given in the table below. The floorplan stops if a netlist fills the core
@@ -456,20 +547,41 @@ more than half a point away from 62%.
 
 The table gives the frozen outline.
 
-================= ============================= ================
+================= ============================= =================================
 Item              Value                         Note
-================= ============================= ================
+================= ============================= =================================
+Die               349.920 x 174.960 um          2:1, 61,222 um2
 Core              340.848 x 170.640 um          6,312 sites, 632 rows
-Core margin       2.16 um on each side
-Die               345.168 x 174.960 um          60,391 um2
+West margin       4.320 um                      80 sites
+East margin       4.752 um                      88 sites
+South, north      2.16 um                       8 rows
+margin
 Utilization       61.9%                         synthesized cells and macros
-================= ============================= ================
+================= ============================= =================================
+
+The core is 1.997:1, so a 2:1 die is 4.752 um (88 sites) wider than margins
+of 8 rows on every side would make it. The extra width goes to the west and
+east margins, which the 131 stream pins of each edge cross. Their pins reach
+0.384 um into the margin, and the rest of it leaves the wires from the pins
+room to turn onto the rows' layers before the first row, clear of the
+endcaps. The west margin is 4.320 um, so that the core's origin stays on the
+0.432 um grid that the sites (0.054 um) and the M4 to M6 tracks (0.036 and
+0.048 um) share: a core off that grid put the M5 straps and the banks' pins
+half a track off, and global routing over the bank strip overflowed twice as
+much (run route_margins). The east margin, 4.752 um, takes the rest of the
+width. The south and north margins are 8 rows high (2.16 um, a multiple of
+the M4 and M5 track pitch too), which holds the south pins and the ends of
+the rails.
 
 1. The 16 banks stand upright in one strip along the north edge, as 8
    facing pairs, one pair per bank pair of the schedule. The first bank of a
    pair is mirrored (MY) and the second is not (R0), so that all 267 pins of
-   both face one pin channel of about 10 um, where the pair's crossbar
-   registers are placed. Pairs stand back to back.
+   both face one pin channel, where the pair's crossbar registers are
+   placed. Pairs stand back to back, 0.048 um apart, so that the M4
+   obstructions of their backs keep their spacing. The channel takes what
+   the core leaves: (340.848 - 16 x 16.774 - 7 x 0.048) / 8 um, rounded down
+   to a site, is 8.964 um, where 16.774 um is a bank's width on the site
+   grid.
 2. The south band under the strip carries the data flow from west to east:
    the ingress boundary registers against the west pins, the eliminator
    between the two row macros, which face each other across a 40 um gap
@@ -483,6 +595,51 @@ Utilization       61.9%                         synthesized cells and macros
    is at most 3% per rail, fed at the M7 straps, with 2.0 mW per bank and
    1.2 mW per row macro.
 5. SLVT is at most 25% of the cells. Flops and clock buffers use RVT.
+
+8.1 Pin order
+-------------
+
+The pins are placed from a written pin order (``flow/pin_order.txt``),
+one group of ports per line with its edge, layer, first position and pitch.
+Positions lie on the layer's tracks. Every pin is 0.024 um wide and reaches
+0.384 um into the die. The groups are listed below, with positions along
+the edge from the die's south-west corner.
+
+============= ===== ======================== ============ ====================================
+Edge          Layer Ports, in order          Pitch        Stretch
+============= ===== ======================== ============ ====================================
+west          M4    s_axis_tvalid,           0.576 um     6.012 to 80.892 um
+                    s_axis_tlast,
+                    s_axis_tready,
+                    s_axis_tdata[0:127]
+east          M4    m_axis_tready,           0.576 um     6.012 to 80.892 um
+                    m_axis_tvalid,
+                    m_axis_tlast,
+                    m_axis_tdata[0:127]
+south         M5    scan_in[k], scan_out[k]  4.8 um       2.4 um either side of the foot of
+                                                          stripe k, at 4.32 + 21.303 (k + 0.5)
+south         M5    scan_en, core_clk,       2.4 um       172.572 to 177.372 um
+                    core_rst_n
+south         M5    ring_in_valid,           0.384 um     210.828 to 224.268 um, between the
+                    ring_in_data[0:15],                   feet of stripes 9 and 10
+                    ring_rst_n, ring_clk,
+                    ring_out_data[0:15],
+                    ring_out_valid
+============= ===== ======================== ============ ====================================
+
+The stream pins stay in the south band, below the bank strip at 88.75 um,
+next to the logic that reads and drives them. The ingress control bits sit
+at the south end of the west edge, next to the header parser and the ready
+flop, and the data bits climb in bus order, so the boundary registers are
+placed in the same order beside their pins. The egress mirrors it on the
+east edge. At 0.576 um, 12 M4 tracks, the 131 pins of an edge take 75 um of
+the 86 um under the strip and leave 11 tracks between pins for the top's
+wires. Each scan chain is stitched in one stripe of the core and starts and
+ends near the south edge, so its pins stand at the foot of its stripe. The
+clock and the two nets whose buffer trees cover the whole core, scan_en and
+core_rst_n, are in the middle of the south edge. The ring enters from the
+previous node at the west end of its group and leaves for the next at the
+east end, in front of the ring node.
 
 9. Size
 =======
