@@ -33,8 +33,17 @@ set_dont_use $dont_use_cells
 # that every SE pin gets a buffer tree. Ports are buffered before placement,
 # where it takes seconds rather than minutes.
 unset_case_analysis [get_ports $scan_enable_port]
+set block [ord::get_db_block]
+foreach inst [$block getInsts] { set unbuffered([$inst getName]) 1 }
 buffer_ports
 set_case_analysis 0 [get_ports $scan_enable_port]
+
+# Timing-driven placement and the repairs would take a port buffer out where
+# it saves a stage, as on m_axis_tready, and leave the port driving logic
+# directly, so every buffer that buffer_ports adds is kept.
+foreach inst [$block getInsts] {
+    if {![info exists unbuffered([$inst getName])]} { set_dont_touch [get_cells [$inst getName]] }
+}
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -47,19 +56,6 @@ global_placement -timing_driven -density $place_density -random_seed $placement_
 # ----------------------------------------------------------------------------
 
 source flow/scan_stitch.tcl
-
-# The later repairs would take a port buffer out where it saves a stage, as
-# on m_axis_tready, and leave the port driving logic directly, so every port
-# buffer is kept from here on, once the chains are stitched.
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} { set_dont_touch [get_cells [$inst getName]] }
-    }
-}
 
 # ----------------------------------------------------------------------------
 # Repair and legalization
