@@ -102,9 +102,9 @@ on its SPEF with the functional constraints and propagated clocks.
 ====================== ========== ========== ========== ========== ========== ==========
 Path                   SS setup   SS hold    TT setup   TT hold    FF setup   FF hold
 ====================== ========== ========== ========== ========== ========== ==========
-residual to factor     50.2       248.9      303.3      162.7      447.5      112.6
-factor to residual     112.7      172.6      348.7      115.8      459.4      76.3
-residual to residual   254.1      122.1      468.3      79.4       579.8      53.2
+residual to factor     42.3       222.0      297.9      148.5      440.3      106.8
+factor to residual     100.3      161.0      338.0      106.1      465.4      73.7
+residual to residual   154.4      126.6      407.8      81.9       543.7      55.5
 ====================== ========== ========== ========== ========== ========== ==========
 
 None of these paths passes through an SRAM, and none of the slacks is an
@@ -199,15 +199,21 @@ early and late arrival, and the skew is the spread over the registers.
 ======== ====== ========== ========== ========== ========== ========== ================
 Clock    Corner Registers  Mean       Earliest   Latest     Skew       SRAM clock pins
 ======== ====== ========== ========== ========== ========== ========== ================
-core_clk SS     13,933     349.1 ps   330.8 ps   367.8 ps   37.0 ps    315.8 ps (12.4)
-core_clk FF     13,933     193.4 ps   181.8 ps   206.6 ps   24.9 ps    175.2 ps (8.0)
-ring_clk SS     216        104.6 ps   93.7 ps    105.2 ps   11.6 ps
-ring_clk FF     216        56.5 ps    50.6 ps    57.2 ps    6.6 ps
+core_clk SS     13,933     319.4 ps   304.9 ps   339.2 ps   34.3 ps    310.6 ps (17.2)
+core_clk FF     13,933     176.0 ps   164.8 ps   192.2 ps   27.3 ps    173.2 ps (7.2)
+ring_clk SS     216        104.3 ps   94.1 ps    105.1 ps   11.0 ps
+ring_clk FF     216        56.3 ps    50.7 ps    57.1 ps    6.4 ps
 ======== ====== ========== ========== ========== ========== ========== ================
 
 The SRAM column gives the mean arrival at the 18 macro clock pins, with
-their spread in parentheses. The macros are clocked 33.2 ps (SS) and
-18.2 ps (FF) ahead of the register mean.
+their spread in parentheses. The macros are clocked 8.8 ps (SS) and
+2.8 ps (FF) ahead of the register mean.
+
+The design specification (section 7.1) limits the insertion delay at SS to
+340 ps and the register skew at SS and FF to 30 ps. The register mean of
+core_clk at SS is 319.4 ps and meets its limit. The skew of core_clk misses
+its limit at SS with 34.3 ps and meets it at FF with 27.3 ps. The skew of
+ring_clk meets it at both corners, with 11.0 ps at SS and 6.4 ps at FF.
 
 The top tree must deliver core_clk to the pin earlier than to the top
 registers by the register mean of the block at each corner, so that the
@@ -227,12 +233,12 @@ its range. A positive offset is a later clock.
 ============= ======== ========= ========================== ==========================
 Group         Clock    Registers Offset at SS               Offset at FF
 ============= ======== ========= ========================== ==========================
-ingress       core_clk 130       +0.8 (-10.1 to +7.1) ps    +10.5 (+1.6 to +12.2) ps
-ingress_ready core_clk 1         +7.3 ps                    +12.0 ps
-egress        core_clk 130       -10.4 (-13.6 to +0.6) ps   -6.0 (-9.8 to +2.8) ps
-egress_ready  core_clk 148       -9.4 (-14.6 to +7.9) ps    -5.7 (-9.8 to +5.3) ps
-ring_in       ring_clk 62        +0.2 (-0.6 to +0.6) ps     +0.1 (-0.5 to +0.8) ps
-ring_out      ring_clk 17        +0.3 (-0.3 to +0.6) ps     +0.4 (-0.3 to +0.8) ps
+ingress       core_clk 130       +4.6 (+1.1 to +7.8) ps     +6.1 (+0.6 to +9.7) ps
+ingress_ready core_clk 1         +4.3 ps                    +6.1 ps
+egress        core_clk 130       -11.1 (-14.5 to -7.2) ps   -7.0 (-11.1 to -4.6) ps
+egress_ready  core_clk 148       -11.0 (-14.5 to -7.2) ps   -6.9 (-11.1 to -3.4) ps
+ring_in       ring_clk 62        +0.1 (-1.2 to +0.8) ps     0.0 (-1.1 to +0.6) ps
+ring_out      ring_clk 17        0.0 (-0.6 to +0.2) ps      +0.1 (-0.3 to +0.4) ps
 ============= ======== ========= ========================== ==========================
 
 The ingress group holds the registers that capture ``s_axis_tdata``,
@@ -242,6 +248,12 @@ drives ``s_axis_tready``. The egress group drives ``m_axis_tdata``,
 registers that ``m_axis_tready`` reaches. The ring groups capture and drive
 the ring ports.
 
+The design specification (section 7.1) holds the mean offset of each group
+within +-10 ps at SS and FF. The egress and egress_ready groups miss this
+at SS, with -11.1 ps and -11.0 ps, and meet it at FF, with -7.0 ps and
+-6.9 ps. The ingress, ingress_ready and ring groups meet it at both
+corners, the largest being ingress and ingress_ready at FF (+6.1 ps).
+
 4.3 Clocks in scan shift
 ------------------------
 
@@ -250,7 +262,7 @@ timing edge, both rising at 0 and falling at 5 ns, in phase at the pins
 (design specification, section 6). The shift constraints define the two
 clocks in this way. The chain that holds the ring section passes between
 the clocks on the links out of its two lockup latches, which keep at least
-4,385.1 ps of setup slack and 4,765.5 ps of hold slack at SS and FF in the
+4,420.5 ps of setup slack and 4,802.0 ps of hold slack at SS and FF in the
 link reports of run signoff_fourth. Any skew that the top puts between the
 two clock pins is taken from these slacks.
 
@@ -292,8 +304,8 @@ reference pins of run signoff_fourth are listed below.
 ======== ====================================================================
 Clock    Reference clock pin
 ======== ====================================================================
-core_clk ``u_ingress.header_vector[283]$_DFF_P_/CLK``
-ring_clk ``u_reg_cdc.hold_write_data[25]$_DFFE_PP_/CLK``
+core_clk ``u_store.engine_read_data[198]$_DFF_P_/CLK``
+ring_clk ``u_ring_node.reply_data[8]$_DFFE_PP_/CLK``
 ======== ====================================================================
 
 5.1 What the models leave out
@@ -316,17 +328,20 @@ things, which the top supplies itself or times from the netlist.
 ====================
 
 The sign-off measures power at TT in mode func, with the activity of its
-workload run at the functional periods. The power of run signoff_fourth is
-made up as below.
+workload run at the functional periods: 117.7 mW in run signoff_fourth.
+The sign-off gives the total only. Its make-up by group below comes from
+the project's own script over the same workload (``make workload-power``,
+the routed netlist of run signoff_fourth simulated with the cell models and
+no delays), whose total lies within 1% of the sign-off's.
 
 ==================== ========================================
-Group                Power
+Group                Power, whole workload
 ==================== ========================================
-registers            (figure from run signoff_fourth) mW
-combinational        (figure from run signoff_fourth) mW
-clock                (figure from run signoff_fourth) mW
-SRAMs (estimate)     (figure from run signoff_fourth) mW
-total                (figure from run signoff_fourth) mW
+registers            11.77 mW
+combinational        7.92 mW
+clock                6.07 mW
+SRAMs (estimate)     92.38 mW
+total                118.14 mW
 ==================== ========================================
 
 The SRAM share rests on the typical-only Liberty of the macros and on a
@@ -339,12 +354,12 @@ add. The M8 and M9 grid of the top may therefore drop no more than 3% less
 the drop of the block at each instance. The figures of run signoff_fourth
 are given below. They are estimates, as is the power they rest on.
 
-====== ===================================== =====================================
-Rail   Drop of the block, fed at M7          Left to the grid of the top
-====== ===================================== =====================================
-VDD    (figure from run signoff_fourth) %    (figure from run signoff_fourth) %
-VSS    (figure from run signoff_fourth) %    (figure from run signoff_fourth) %
-====== ===================================== =====================================
+====== ============================== ==============================
+Rail   Drop of the block, fed at M7   Left to the grid of the top
+====== ============================== ==============================
+VDD    0.61%                          2.39%
+VSS    0.68%                          2.32%
+====== ============================== ==============================
 
 6.1 Back-substitution stretch
 -----------------------------
@@ -355,13 +370,21 @@ busy, and power and drop stay above that average for the length of the
 stretch. The table compares the stretch of the workload case of erasures
 with full-window repairs with the whole run.
 
-=========== ======================================== ===============================================
-Figure      Whole workload                           Back-substitution stretch
-=========== ======================================== ===============================================
-power       (figure from run signoff_fourth) mW      (figure from the back-substitution script) mW
-drop, VDD   (figure from run signoff_fourth) %       (figure from the back-substitution script) %
-drop, VSS   (figure from run signoff_fourth) %       (figure from the back-substitution script) %
-=========== ======================================== ===============================================
+=========== ================================ ============================
+Figure      Whole workload                   Back-substitution stretch
+=========== ================================ ============================
+power       118.14 mW (sign-off 117.7 mW)    119.99 mW
+drop, VDD   0.67% (sign-off 0.61%)           0.67%
+drop, VSS   0.76% (sign-off 0.68%)           0.75%
+=========== ================================ ============================
+
+Both columns come from ``make workload-power`` and ``make repair-power`` on
+the layout of run signoff_fourth. The stretch runs from the bench's change
+to the case of erasures with full-window repairs to the end of the run
+(18,787.5 to 37,927.8 ns). Its power lies only 1.6% above the whole run's.
+The script's solver reads the drop some 10% higher than the
+sign-off's on the same power, so its drops are the more pessimistic ones.
+All these figures rest on the typical-only SRAM views and are estimates.
 
 The grid of the top is sized for the stretch rather than the average,
 since any instance may be in one.
@@ -384,7 +407,7 @@ Chains            Flops      On         Lockup         Output
                              ring_clk   latches
 ================= ========== ========== ============== =================
 chain 0           883        0          0              inverted
-chain 8           884        216        2              not inverted
+chain 8           884        213        2              not inverted
 the 14 others     884        0          0              not inverted
 ================= ========== ========== ============== =================
 
@@ -393,6 +416,10 @@ scan input of the next flop, and each flop passes the pattern on inverted.
 A chain of odd length gives out its scan input inverted, and one of even
 length gives it out unchanged. The port buffers and the lockup latches do
 not invert.
+
+The 216 ring_clk registers of section 4.1 are the 213 flops of chain 8, the
+two flops of the ring reset synchronizer and the lockup latch behind the
+ring section.
 
 Chain 8 holds the ring_clk flops as one section between two lockup latches
 (DLLx1), and begins and ends on core_clk like the others. Each latch is

@@ -431,12 +431,16 @@ the RTL's wrapper gives as ICGx1, are swapped for ICGx4 of the same function
 before the tree is built: each drives the root of a gated tree of 128 to
 1,060 registers, and the stronger gate shortens the gated branches, to which
 the free-running ones are balanced. The tree is built to a skew of 20 ps,
-which leaves about 10 ps of the 30 ps target for routing and repair.
+to leave about 10 ps of the 30 ps target for routing and repair. Routing and
+repair add more than that (runs/cts_closure.rst).
 
 The SRAM clock pins are taken off before the tree is built. They get a small
-tree of their own, which is hung on the register tree where it leads the
-registers that drive the SRAMs by about 60 ps (section 7). ring_clk has its
-own tree from its pin in the middle of the ring pins.
+tree of their own, which is hung on the register tree at the net whose
+latency comes nearest a lead of 60 ps over the registers that drive the
+SRAMs (section 7). The SRAM tree spans the whole bank strip and takes about
+180 ps by itself, so the earliest net of the register tree gives the lead
+that the layout reaches, less than 60 ps. ring_clk has its own tree from its
+pin in the middle of the ring pins.
 
 A trunk built by script, a binary spine from the pin to one tap for each
 bank pair with the trees behind the taps and the gates left to the tree
@@ -481,10 +485,12 @@ the last beat, the window control releases in the cycle after the fill, and
 the egress shows the header beat 2 cycles after the release, 6 cycles in
 all.
 
-The SRAM clock pins are taken from the tree about 60 ps ahead of the
-registers that drive them. That gives the 50 ps input hold of the macros
-without delay cells. The read paths gain the 60 ps, and the write and address
-paths lose them, which the write budget above allows for.
+The SRAM clock pins are taken from the tree up to 60 ps ahead of the
+registers that drive them, which covers the 50 ps input hold of the macros
+with few delay cells. The read paths gain the lead, and the write and address
+paths lose it, which the write budget above allows for at its full 60 ps.
+Where the lead falls short of 60 ps (section 6.1), hold buffers on the SRAM
+inputs make up the rest.
 
 7.1 Insertion delay and port registers
 --------------------------------------

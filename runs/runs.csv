@@ -13,3 +13,16 @@ route_jump,859dfe4,detailed route,10.4,0.0,6.2,0,0,12948.9,96815
 cts_scan_order,859dfe4+8c2987c flow,cts,15.4,0.0,7.2,,,,
 route_eco,859dfe4+8c2987c flow,eco,4.9,0.0,7.8,0,0,12536.7,91521
 signoff_third,8c2987c,signoff,4.7,0.0,7.4,0,0,12536.7,91521
+route_margins_a,e347241 with 4.536 um margins,route (global),-411.5,,8.5,,,,
+route_margins_b,e347241 with 4.536 um margins,route (global),-158.1,,8.5,,,,
+cts_closure_a,e347241,eco,34.3,0.0,8.3,0,0,,
+cts_closure_b,e347241+ICGx4 skew 20,eco,18.0,0.0,8.6,0,0,,
+cts_closure_c,e347241+ICGx4 skew 0 port tap,eco,17.7,0.0,6.9,0,0,,
+cts_closure_c2,e347241+ICGx4 skew 0 port tap+trim,eco,46.3,0.0,6.9,0,0,,
+cts_closure_d,7453aaa+port tap,eco,21.1,0.0,8.6,0,0,,
+cts_closure_e,7453aaa with gate 50,route (global),-52.9,,5.2,,,,
+cts_closure_f,bed4da7,eco,27.5,0.0,8.1,0,0,12513.6,82439
+cts_closure_g,bed4da7+skew 0,route (global),-213.2,,8.2,,,,
+cts_closure_h,aa55963,eco,28.5,0.0,14.0,0,0,12607.2,83125
+signoff_port_buffer,bed4da7,signoff (stopped),27.5,0.0,8.1,0,,12513.6,82439
+signoff_fourth,aa55963,signoff,39.7,0.0,12.2,0,0,12607.2,83125

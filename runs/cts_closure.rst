@@ -1,0 +1,71 @@
+======================================
+Clock Tree and ECO Runs on the 2:1 Die
+======================================
+
+Once the core sat on the track grid (runs/route_margins.rst), the whole flow
+was run seven more times (RTL of commit 859dfe4) to settle the clock gates,
+the tree's skew bound, the SRAM clock tap and the last ECO. Each run started
+from the synthesis, since every stage key holds the settings, and runs A to
+G below differ only in the items named. The figures are from the ECO
+stage's clock report and report, on extracted parasitics, except for runs E
+and G, which stopped at the gate of global routing (their setup and hold are
+those after the repair on global routes, and G's tree figures those of the
+tree stage); the mean is the
+register latency at SS, the spread is the largest less the smallest register
+latency, and the offset is that of the port-register group farthest from the
+mean.
+
+==== ================================== ======== =========== ========= ========= ======= =======
+Run  Change                             Mean SS  Spread SS,  Worst     Setup SS  Hold FF SRAM
+                                        (ps)     FF (ps)     offset    (ps)      (ps)    lead SS
+                                                             (ps)                        (ps)
+==== ================================== ======== =========== ========= ========= ======= =======
+A    BUFx8 to x16f, clusters of 40,     349.1    37.0, 24.9  +10.5     +34.3     +8.3    33.2
+     ICGx1, skew bound 30 ps                                 (FF)
+B    ICGx4, skew bound 20 ps            330.5    33.1, 22.4  -8.9      +18.0     +8.6    10.3
+C    skew bound 0, SRAM tree on the     344.5    33.6, 25.9  +10.7     +17.7     +6.9    45.1
+     clock port's own net
+C2   ECO of C with the input ports'     --       --          --        +46.3     +6.9    --
+     hold buffers trimmed (134 off)
+D    skew bound 20 ps, SRAM tree on the 378.4    25.7, 19.3  -7.5      +21.1     +8.6    78.5
+     port, port buffers kept, trim
+E    SRAM tree back on the register     --       --          --        -52.9     +5.2    --
+     tree, routing gate 50 ps                                          (global
+                                                                       route)
+F    routing gate 60 ps                 337.9    41.7, 29.5  -11.2     +27.5     +8.1    24.8
+                                                             (SS)
+G    F with skew bound 0                344.8    38.5 (tree) --        -213.2    +8.2    --
+                                        (tree)                         (global
+                                                                       route)
+H    F with every port buffer kept from 319.4    34.3, 27.3  -11.1     +28.5     +14.0   8.8
+     buffer_ports on                                         (SS)
+==== ================================== ======== =========== ========= ========= ======= =======
+
+ICGx4 in place of the RTL's ICGx1, with the 20 ps bound, shortened the tree
+by 18.6 ps (A to B). A skew bound of 0 makes the builder only balance the tree, and the
+repairs then keep it as built, but it gave no shorter or evener tree on
+routed wires (C, G). Hanging the SRAM tree on the clock port's own net gave
+the SRAMs their lead (45 to 79 ps), but the wire from the pin to the SRAM
+tree's root loaded the port's net, which is also the root of the register
+tree, and made every register later (D, 378.4 ps), so the SRAM tree went back
+onto the register tree's earliest net. The repair on global routes over-pads
+the ingress ports for hold, so the ECO now first trims their chains (C2:
++17.7 to +46.3 ps). In D the repairs also removed the port buffer of
+m_axis_tready, which the sign-off's electrical check refused on an earlier
+layout, so the port buffers are now kept once the chains are stitched.
+
+Run F is the flow of commit bed4da7. Its whole sign-off from a clean clone
+(run signoff_port_buffer, stopped once its other checks had reported)
+reproduced the flow's figures exactly, and failed only the electrical
+check: m_axis_tready drove logic with no buffer, since timing-driven global
+placement had taken its port buffer out before the port buffers were kept.
+Run H, commit aa55963, keeps every buffer that buffer_ports adds from that
+moment, and is the layout of run signoff_fourth. The changed placement moved
+the tree too: against the targets of the design specification, section 7.1,
+its mean insertion delay at SS (319.4 ps) meets the 340 ps target, the
+egress groups' mean offsets at SS (-11.1 and -11.0 ps) miss +-10 ps by about
+1 ps, and the register spread (34.3 ps at SS, 27.3 ps at FF) misses 30 ps
+at SS. The tree is built to a spread of under 20 ps (the builder's report),
+and the repairs and routing add the rest; no run here found a setting that
+keeps it. The SRAM clock lead fell to 8.8 ps at SS, so H carries 3,094 hold
+buffers against the 1,914 of F.
