@@ -69,3 +69,11 @@ at SS. The tree is built to a spread of under 20 ps (the builder's report),
 and the repairs and routing add the rest; no run here found a setting that
 keeps it. The SRAM clock lead fell to 8.8 ps at SS, so H carries 3,094 hold
 buffers against the 1,914 of F.
+
+One more try ran the layout tool's own repair of a routed tree,
+``repair_clock_tree -max_skew 25 -no_timing``, on the routed database of run
+H, ahead of the ECO (scratch copy, not in the flow). By its own measure the
+tree's skew was 51.8 ps; its first round changed 602 clock cells and made it
+55.6 ps, with setup at SS down from +28.5 to +21.8 ps, and was undone, so the
+tree and the clock report stayed as they were (mean 319.4 ps, spread
+34.3 ps at SS).
