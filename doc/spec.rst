@@ -432,7 +432,8 @@ before the tree is built: each drives the root of a gated tree of 128 to
 1,060 registers, and the stronger gate shortens the gated branches, to which
 the free-running ones are balanced. The tree is built to a skew of 20 ps,
 to leave about 10 ps of the 30 ps target for routing and repair. Routing and
-repair add more than that (runs/cts_closure.rst).
+repair add more than that, as the run record *Clock Tree and ECO Runs on
+the 2:1 Die* gives.
 
 The SRAM clock pins are taken off before the tree is built. They get a small
 tree of their own, which is hung on the register tree at the net whose
@@ -446,8 +447,9 @@ A trunk built by script, a binary spine from the pin to one tap for each
 bank pair with the trees behind the taps and the gates left to the tree
 builder, was tried and given up: the builder balances only a tree that it
 traces from a clock source, so the subtrees ended up to 338 ps apart, and
-padding the early ones with delay cells took the insertion delay to 484 ps.
-The run is recorded in runs/cts_trunk.rst.
+padding the early ones with delay cells would have taken the insertion delay
+to that of the latest subtree, 484 ps. The runs are recorded in the run
+record *core_clk Trunk by Script against the Built Tree*.
 
 7. Timing Budget
 ================
