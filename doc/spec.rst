@@ -524,8 +524,9 @@ registers at SS                                 window (34 ps), and about 19 ps 
                                                 that at SS
 Mean offset of each port        within +-10 ps  an offset early at SS and late at FF costs
 register group from the mean    at SS and FF    10 + 2.5 x 10 = 35 ps of the window at most
-Register skew                   at most 30 ps   the tree's bound, seen as hold delay by short
-                                at SS and FF    paths and scan links
+Register skew, the largest      at most 30 ps   the tree's bound, seen as hold delay by short
+less the smallest register      at SS and FF    paths and scan links
+latency
 =============================== =============== =============================================
 
 The port register groups are the registers that capture the ingress data,
