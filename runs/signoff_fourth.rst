@@ -82,8 +82,10 @@ of 10 um, the sign-off command's own choice, and the 75,119 markers in rules
 that stock blocks break too were not judged. One further draw ran on the
 same layout afterwards, ``signoff run --only drc --seed 2`` with its own
 output folder, on 126 other windows that may overlap the first draw's: it
-passed in 2,551 s, with 71,715 markers in stock rules left unjudged. After the sign-off run the target's own checks passed: the scan
-shift of all 16 chains and its bypassed chain refused, the route report
+passed in 2,551 s, with 71,715 markers in stock rules left unjudged.
+
+After the sign-off run the target's own checks passed: the scan shift of
+all 16 chains and its bypassed chain refused, the route report
 (router and antenna violations 0, setup +28.5 ps, hold +14.0 ps at the
 ECO), the floorplan check, the four-state check, the cell report and both
 bad cases of the view check.
