@@ -143,7 +143,7 @@ $(ROUTE_DB): $(FLOW)/route.key
 # The last repair, on extracted wires, with only the nets it changes routed
 # again
 $(FLOW)/eco.key: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/eco.tcl flow/clock_report.tcl flow/scan_hold.tcl $(SETTINGS) $(SDC) tools/tools.mk)
+	$(call stamp,$(ROUTE_DB) flow/eco.tcl flow/clock_report.tcl flow/clock_balance.tcl flow/scan_hold.tcl $(SETTINGS) $(SDC) tools/tools.mk)
 $(ECO_DB): $(FLOW)/eco.key
 	$(call run_stage,eco,$(PNR_RUN) flow/eco.tcl)
 	@cat $(FLOW)/eco/eco.rpt
@@ -222,7 +222,7 @@ cell-report: $(PLACE_DEF)
 # Checks on the routed design
 # ----------------------------------------------------------------------------
 
-.PHONY: check-route check-route-fails scan-shift scan-shift-fails layout-picture
+.PHONY: check-route check-route-fails check-clocks check-clocks-fails scan-shift scan-shift-fails layout-picture
 
 # Router DRC and slack after the ECO, held to signoff/pending
 check-route: $(ECO_DB)
@@ -234,6 +234,33 @@ check-route-fails:
 	else \
 	    echo "check_route refused tests/cases/route_bad.rpt, as it must"; \
 	fi
+
+# The ECO stage's clock report against the clock targets of the design
+# specification, section 7.1: mean register insertion delay of core_clk at
+# SS at most 340 ps, register spread at most 30 ps and each port register
+# group's mean offset within +-10 ps, at SS and FF.
+CLOCK_TARGETS := --insertion 340 --spread 30 --offset 10
+
+check-clocks: $(ECO_DB)
+	python3 scripts/check_clocks.py --report $(FLOW)/eco/clocks.rpt $(CLOCK_TARGETS)
+
+# The clock report of an earlier layout, which missed the spread at SS and
+# the egress offsets, must be refused for exactly those.
+CLOCKS_BAD_LOG := build/check_clocks_bad.log
+
+check-clocks-fails:
+	@mkdir -p build
+	@if python3 scripts/check_clocks.py --report tests/cases/clocks_bad.rpt $(CLOCK_TARGETS) > $(CLOCKS_BAD_LOG) 2>&1; then \
+	    cat $(CLOCKS_BAD_LOG); echo "check_clocks passed a clock report with a spread and offsets past their targets"; exit 1; \
+	fi
+	@for miss in 'register spread core_clk SS' 'group offset egress SS' 'group offset egress_ready SS'; do \
+	    grep -q "^MISS $$miss" $(CLOCKS_BAD_LOG) || { \
+	        cat $(CLOCKS_BAD_LOG); echo "check_clocks refused the bad report, but saw no miss of $$miss"; exit 1; }; \
+	done
+	@if [ "$$(grep -c '^MISS' $(CLOCKS_BAD_LOG))" -ne 3 ]; then \
+	    cat $(CLOCKS_BAD_LOG); echo "check_clocks found misses in the bad report other than its three"; exit 1; \
+	fi
+	@echo "check_clocks refused tests/cases/clocks_bad.rpt for its spread and egress offsets, as it must"
 
 # A pattern through each of the 16 chains, on the routed netlist by default
 SCAN_NET    ?= $(ECO_NET)
@@ -418,8 +445,8 @@ SIGNOFF_FLAGS ?=
 signoff: $(FINAL_GDS) $(FINAL_NET) views
 	signoff run $(CONFIG) -j 4 -D flow=$(FLOW) -D layout=$(FLOW)/final --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
 	    status=$$?; \
-	    $(MAKE) --no-print-directory -k scan-shift scan-shift-fails check-route check-floorplan \
-	        four-state cell-report views-fails SCAN_NET=$(FINAL_NET) || status=1; \
+	    $(MAKE) --no-print-directory -k scan-shift scan-shift-fails check-route check-clocks check-clocks-fails \
+	        check-floorplan four-state cell-report views-fails SCAN_NET=$(FINAL_NET) || status=1; \
 	    exit $$status
 
 # ----------------------------------------------------------------------------
@@ -502,7 +529,7 @@ model-test:
 	cd model && python3 -m pytest -q
 
 ci: bench coverage four-state four-state-fails model-test place early eco equiv check-route check-route-fails \
-    scan-shift scan-shift-fails check-floorplan check-floorplan-fails cell-report mutants
+    check-clocks check-clocks-fails scan-shift scan-shift-fails check-floorplan check-floorplan-fails cell-report mutants
 
 clean:
 	rm -rf $(FLOW) build/signoff/$(DESIGN).early

@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/clock_report.tcl
+source flow/clock_balance.tcl
 set out_dir $build_dir/eco
 file mkdir $out_dir
 
@@ -68,6 +69,11 @@ set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
 global_route -start_incremental
+
+# The tree's cells are resized first, so that the repair below sees the clock
+# arrivals that the layout keeps.
+set balanced [balance_clock_tree $out_dir/clock_balance.rpt [dict keys $corners]]
+puts "eco: [llength $balanced] clock tree cells resized"
 
 # Each data input reaches its boundary register through its port buffer and
 # the hold buffers that the repair on global routes put behind it. That
@@ -179,6 +185,7 @@ puts $report "routed_setup_slow_ps     [format %.1f $routed_setup]"
 puts $report "routed_hold_fast_ps      [format %.1f $routed_hold]"
 puts $report "rerouted_nets            $rerouted"
 puts $report "trimmed_hold_buffers     $trimmed"
+puts $report "resized_clock_cells      [llength $balanced]"
 puts $report "antenna_violations       $antenna_count"
 puts $report "router_violations        $drc_count"
 puts $report "setup_wns_slow_ps        [format %.1f [worst_slack -max -corner slow]]"

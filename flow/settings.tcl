@@ -190,6 +190,23 @@ set eco_hold_margin    3
 # there, ps
 set eco_hold_trim      20
 
+# Sizing of the routed core_clk tree against the design specification's clock
+# targets (flow/clock_balance.tcl). Each buffer or clock gate of the tree may
+# move along its ladder, one step at a time. The aims keep 6 ps of the 30 ps
+# skew target and 4 ps of the +-10 ps offset target for the repair and the
+# routing of the ECO that follow, and the mean insertion delay at SS 10 ps
+# under its 340 ps target, ps.
+set clock_balance_cells {
+    {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R
+     BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+    {ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+}
+set clock_balance_spread    24
+set clock_balance_offset    6
+set clock_balance_insertion 330
+set clock_balance_steps     20
+set clock_balance_gain      0.005
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
