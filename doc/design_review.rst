@@ -128,9 +128,11 @@ its name. Model tests are in ``model/test_model.py``.
 14  run window, case "source 0 missing, repair of sources 1 and 2 ahead of source 2"; model test
 15  run window, case "repair 2 x source 0 + source 1 ahead of source 1"; model test
 16  run window, case "copy of a released source after a truncated slide"; model test
-17  the floorplan stage of run signoff_fourth (bank channel 8.964 um in its floorplan report); the
-    floorplan check, bank pairs back to back
-18  the floorplan check in run signoff_fourth: die aspect, die area and core outline with its margins
-19  run signoff_fourth, slack at SS of the SRAM write and address paths; the clock report's SRAM lead
-20  run signoff_fourth, slack at SS of the ingress and m_axis_tready port paths
+17  the floorplan stage of runs signoff_fourth and signoff_fifth (bank channel 8.964 um in its floorplan
+    report); the floorplan check, bank pairs back to back
+18  the floorplan check in runs signoff_fourth and signoff_fifth: die aspect, die area and core outline
+    with its margins
+19  runs signoff_fourth and signoff_fifth, slack at SS of the SRAM write and address paths; the clock
+    report's SRAM lead
+20  runs signoff_fourth and signoff_fifth, slack at SS of the ingress and m_axis_tready port paths
 === ====================================================================================================

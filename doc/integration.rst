@@ -6,7 +6,7 @@ RLNC Decoder Partition: Integration Notes
 macros inside and no sub-block. The top places eight instances of it. Each
 instance runs core_clk at 900 ps and ring_clk at 10 ns, routes its signals
 on M1 to M7 and takes its supply at M7 pins. The figures below come from
-the layout that run signoff_fourth signed off and from the sign-off report
+the layout that run signoff_fifth signed off and from the sign-off report
 of that run.
 
 1. Hand-off Views
@@ -96,7 +96,7 @@ AND-XOR and an XOR (*RLNC Decoder Partition: Design Specification*,
 section 4.2). The two halves of this loop set the clock.
 
 The table gives the worst slack in ps of each part of the loop at each
-corner, from the loop reports of run signoff_fourth. Each corner is timed
+corner, from the loop reports of run signoff_fifth. Each corner is timed
 on its SPEF with the functional constraints and propagated clocks.
 
 ====================== ========== ========== ========== ========== ========== ==========
@@ -193,27 +193,28 @@ synchronizers and held data, and the top needs no relation between them.
 
 The table gives the insertion delay of each tree from its pin, on the
 routed block with extracted parasitics at the ECO stage of run
-signoff_fourth. The arrival at a clock pin is taken midway between its
+signoff_fifth. The arrival at a clock pin is taken midway between its
 early and late arrival, and the skew is the spread over the registers.
 
 ======== ====== ========== ========== ========== ========== ========== ================
 Clock    Corner Registers  Mean       Earliest   Latest     Skew       SRAM clock pins
 ======== ====== ========== ========== ========== ========== ========== ================
-core_clk SS     13,933     319.4 ps   304.9 ps   339.2 ps   34.3 ps    310.6 ps (17.2)
-core_clk FF     13,933     176.0 ps   164.8 ps   192.2 ps   27.3 ps    173.2 ps (7.2)
+core_clk SS     13,933     324.3 ps   315.6 ps   339.2 ps   23.5 ps    310.6 ps (17.2)
+core_clk FF     13,933     177.9 ps   166.3 ps   192.2 ps   25.9 ps    173.2 ps (7.2)
 ring_clk SS     216        104.3 ps   94.1 ps    105.1 ps   11.0 ps
 ring_clk FF     216        56.3 ps    50.7 ps    57.1 ps    6.4 ps
 ======== ====== ========== ========== ========== ========== ========== ================
 
 The SRAM column gives the mean arrival at the 18 macro clock pins, with
-their spread in parentheses. The macros are clocked 8.8 ps (SS) and
-2.8 ps (FF) ahead of the register mean.
+their spread in parentheses. The macros are clocked 13.7 ps (SS) and
+4.7 ps (FF) ahead of the register mean.
 
 The design specification (section 7.1) limits the insertion delay at SS to
 340 ps and the register skew at SS and FF to 30 ps. The register mean of
-core_clk at SS is 319.4 ps and meets its limit. The skew of core_clk misses
-its limit at SS with 34.3 ps and meets it at FF with 27.3 ps. The skew of
-ring_clk meets it at both corners, with 11.0 ps at SS and 6.4 ps at FF.
+core_clk at SS is 324.3 ps and meets its limit. The skew of core_clk meets
+its limit with 23.5 ps at SS and 25.9 ps at FF, once the ECO has sized the
+tree (design specification, section 6.1). The skew of ring_clk meets it at
+both corners, with 11.0 ps at SS and 6.4 ps at FF.
 
 The top tree must deliver core_clk to the pin earlier than to the top
 registers by the register mean of the block at each corner, so that the
@@ -233,10 +234,10 @@ its range. A positive offset is a later clock.
 ============= ======== ========= ========================== ==========================
 Group         Clock    Registers Offset at SS               Offset at FF
 ============= ======== ========= ========================== ==========================
-ingress       core_clk 130       +4.6 (+1.1 to +7.8) ps     +6.1 (+0.6 to +9.7) ps
-ingress_ready core_clk 1         +4.3 ps                    +6.1 ps
-egress        core_clk 130       -11.1 (-14.5 to -7.2) ps   -7.0 (-11.1 to -4.6) ps
-egress_ready  core_clk 148       -11.0 (-14.5 to -7.2) ps   -6.9 (-11.1 to -3.4) ps
+ingress       core_clk 130       -0.3 (-3.8 to +6.7) ps     +4.2 (+0.4 to +7.8) ps
+ingress_ready core_clk 1         -0.6 ps                    +4.2 ps
+egress        core_clk 130       -4.6 (-8.0 to -0.6) ps     -5.0 (-9.1 to -2.5) ps
+egress_ready  core_clk 148       -4.4 (-8.0 to -0.6) ps     -4.8 (-9.1 to -1.3) ps
 ring_in       ring_clk 62        +0.1 (-1.2 to +0.8) ps     0.0 (-1.1 to +0.6) ps
 ring_out      ring_clk 17        0.0 (-0.6 to +0.2) ps      +0.1 (-0.3 to +0.4) ps
 ============= ======== ========= ========================== ==========================
@@ -249,10 +250,8 @@ registers that ``m_axis_tready`` reaches. The ring groups capture and drive
 the ring ports.
 
 The design specification (section 7.1) holds the mean offset of each group
-within +-10 ps at SS and FF. The egress and egress_ready groups miss this
-at SS, with -11.1 ps and -11.0 ps, and meet it at FF, with -7.0 ps and
--6.9 ps. The ingress, ingress_ready and ring groups meet it at both
-corners, the largest being ingress and ingress_ready at FF (+6.1 ps).
+within +-10 ps at SS and FF. Every group meets it at both corners, the
+largest offsets being egress at FF (-5.0 ps) and at SS (-4.6 ps).
 
 4.3 Clocks in scan shift
 ------------------------
@@ -262,8 +261,8 @@ timing edge, both rising at 0 and falling at 5 ns, in phase at the pins
 (design specification, section 6). The shift constraints define the two
 clocks in this way. The chain that holds the ring section passes between
 the clocks on the links out of its two lockup latches, which keep at least
-4,420.5 ps of setup slack and 4,802.0 ps of hold slack at SS and FF in the
-link reports of run signoff_fourth. Any skew that the top puts between the
+4,407.7 ps of setup slack and 4,790.9 ps of hold slack at SS and FF in the
+link reports of run signoff_fifth. Any skew that the top puts between the
 two clock pins is taken from these slacks.
 
 5. Port Budgets
@@ -299,12 +298,12 @@ lies nearest the mean of its clock at all corners, that is, the one whose
 largest distance from the mean over SS and FF is least. The written SDC
 files bind each budget to its clock pin with ``-reference_pin``, and time
 the block from its netlist and SPEF without the script that chooses it. The
-reference pins of run signoff_fourth are listed below.
+reference pins of run signoff_fifth are listed below.
 
 ======== ====================================================================
 Clock    Reference clock pin
 ======== ====================================================================
-core_clk ``u_store.engine_read_data[198]$_DFF_P_/CLK``
+core_clk ``u_ingress.g_buffer_beat[10].beat[19]$_DFF_P_/CLK``
 ring_clk ``u_ring_node.reply_data[8]$_DFFE_PP_/CLK``
 ======== ====================================================================
 
@@ -328,10 +327,10 @@ things, which the top supplies itself or times from the netlist.
 ====================
 
 The sign-off measures power at TT in mode func, with the activity of its
-workload run at the functional periods: 117.7 mW in run signoff_fourth.
+workload run at the functional periods: 117.7 mW in run signoff_fifth.
 The sign-off gives the total only. Its make-up by group below comes from
 the project's own script over the same workload (``make workload-power``,
-the routed netlist of run signoff_fourth simulated with the cell models and
+the routed netlist of run signoff_fifth simulated with the cell models and
 no delays), whose total lies within 1% of the sign-off's.
 
 ==================== ========================================
@@ -351,7 +350,7 @@ The static drop of the block is computed from that power with the supply
 fed at its M7 pins, and is held to 3% of the supply on each rail. The grid
 of the top drops further on the way down to those pins, and the two drops
 add. The M8 and M9 grid of the top may therefore drop no more than 3% less
-the drop of the block at each instance. The figures of run signoff_fourth
+the drop of the block at each instance. The figures of run signoff_fifth
 are given below. They are estimates, as is the power they rest on.
 
 ====== ============================== ==============================
@@ -379,7 +378,8 @@ drop, VSS   0.76% (sign-off 0.68%)           0.75%
 =========== ================================ ============================
 
 Both columns come from ``make workload-power`` and ``make repair-power`` on
-the layout of run signoff_fourth. The stretch runs from the bench's change
+the layout of run signoff_fifth, where they equal those on the layout of
+run signoff_fourth to 0.01 mW. The stretch runs from the bench's change
 to the case of erasures with full-window repairs to the end of the run
 (18,787.5 to 37,927.8 ns). Its power lies only 1.6% above the whole run's.
 The script's solver reads the drop some 10% higher than the
@@ -400,7 +400,8 @@ only test control, and the block has no test-mode pin. ``scan_out`` is tied
 low in the RTL and connected by the layout, and the chains exist only in
 the netlist.
 
-The chains of run signoff_fourth are listed below.
+The chains of run signoff_fifth, the same as those of run signoff_fourth,
+are listed below.
 
 ================= ========== ========== ============== =================
 Chains            Flops      On         Lockup         Output

@@ -433,7 +433,23 @@ before the tree is built: each drives the root of a gated tree of 128 to
 the free-running ones are balanced. The tree is built to a skew of 20 ps,
 to leave about 10 ps of the 30 ps target for routing and repair. Routing and
 repair add more than that, as the run record *Clock Tree and ECO Runs on
-the 2:1 Die* gives.
+the 2:1 Die* gives, and no setting of the tree builder kept the spread and
+the egress offsets within their targets of section 7.1.
+
+The ECO on the extracted routed design therefore sizes the tree first
+(``flow/clock_balance.tcl``). Each buffer of core_clk's tree may step along
+a ladder from BUFx4f to BUFx24, and each clock gate from ICGx3 to ICGx5. A
+step smaller delays every register under the cell and a step larger advances
+them, so only the cells on the clock paths of the earliest and the latest
+register at SS or FF, and of a port register group whose offset is past its
+aim, are tried. Each is tried by the timer on the extracted wires, with the
+clock report's own measure, and the step taken is the one that best lowers
+the worst of the register spread and the group offsets at SS and FF against
+aims of 24 ps and 6 ps. The aims keep 6 ps of the spread target and 4 ps of
+the offset target for the repair and the routing that follow. A step that
+would take the mean insertion delay at SS past 330 ps is not taken. No cell
+is added or moved by the sizing; the ECO's placement and routing take the
+resized cells in, and its timing repair comes after it.
 
 The SRAM clock pins are taken off before the tree is built. They get a small
 tree of their own, which is hung on the register tree at the net whose
@@ -538,11 +554,12 @@ the hold delay is exactly what FF needs.
 
 The repair on global routes sees the clock wires later than the extracted
 wires show and pads hold past need, so the last repair of the flow is an ECO
-on the extracted routed design. It first takes hold buffers off each input
-port's chain, from the register's end, while hold at FF keeps 20 ps above
+on the extracted routed design. It first sizes the clock tree to these
+targets (section 6.1), then takes hold buffers off each input port's chain, from the register's end, while hold at FF keeps 20 ps above
 the ECO's margin, then repairs setup and hold, and routes only the nets it
-changes. The figures of the layout against these targets are in the README,
-with the run that measured them.
+changes. ``scripts/check_clocks.py`` holds the ECO's clock report to the
+targets above, and the figures of the layout against them are in the
+README, with the run that measured them.
 
 8. Floorplan
 ============

@@ -77,3 +77,65 @@ tree's skew was 51.8 ps; its first round changed 602 clock cells and made it
 55.6 ps, with setup at SS down from +28.5 to +21.8 ps, and was undone, so the
 tree and the clock report stayed as they were (mean 319.4 ps, spread
 34.3 ps at SS).
+
+Sizing the Routed Tree in the ECO (Run I)
+=========================================
+
+Run I is the flow of commit a765ddf, the ECO stage of run signoff_fifth. Its
+stages up to routing are those of run H (the routed database is the same
+file, byte for byte). The ECO now sizes the tree on the extracted routed
+wires before its repair (``flow/clock_balance.tcl``, design specification,
+section 6.1). The analysis that led to it read the latency of every
+register and every tree cell of run H: the registers under one BUFx16f of
+the east half (clkbuf_2_2_0_core_clk, 3,199 registers, the egress among
+them) sat 5.8 to 14.5 ps before the mean at SS, the earliest of the west
+half (under clkbuf_2_0_0_core_clk) down to 12.9 ps before it, and the latest
+registers, up to 19.8 ps after it, behind the ingress clock gates. The
+spread and the egress offsets were therefore set by whole subtrees, not by
+single leaves, and one cell's size near the top of each subtree moves it as
+a whole.
+
+The sizing's own report (eco/clock_balance.rpt) gives its three steps, with
+the figures that the timer gave before the ECO's repair and routing:
+
+===== ================================= =============== ======= ======= =============
+Step  Cell                              Change          Spread  Spread  Egress offset
+                                                        SS (ps) FF (ps) SS, FF (ps)
+===== ================================= =============== ======= ======= =============
+start                                                   34.3    27.3    -11.1, -7.0
+1     clkbuf_2_2_0_core_clk             BUFx16f to x12  32.7    26.1    -2.5, -3.7
+2     clkbuf_2_0_0_core_clk             BUFx16f to x12  27.3    26.1    -4.5, -4.4
+3     clkbuf_0_u_egress__2183\_         BUFx16f to x12  23.9    25.4    -4.5, -4.4
+===== ================================= =============== ======= ======= =============
+
+The sizing then stopped: no further step lowered its cost by its minimum
+gain. An earlier trial without the 330 ps bound on the mean insertion delay
+took a fourth step, the root buffer from BUFx16f to BUFx12, which raised the
+mean at SS by 12.7 ps for 1.3 ps of spread; the bound now keeps the root as
+built.
+
+After the ECO's trim, repair and routing, its clock report gives, against
+run H:
+
+======================================= ============ ============
+Figure                                  Run H        Run I
+======================================= ============ ============
+insertion delay, core_clk, SS, FF       319.4, 176.0 324.3, 177.9
+                                        ps           ps
+register latency spread, SS, FF         34.3, 27.3   23.5, 25.9
+                                        ps           ps
+ingress group offset, SS, FF            +4.6, +6.1   -0.3, +4.2
+egress group offset, SS, FF             -11.1, -7.0  -4.6, -5.0
+m_axis_tready loads offset, SS, FF      -11.0, -6.9  -4.4, -4.8
+SRAM clock lead over the mean, SS       8.8 ps       13.7 ps
+setup WNS, SS, ECO                      +28.5 ps     +28.5 ps
+hold WNS, FF, ECO                       +14.0 ps     +7.6 ps
+nets routed again by the ECO            233          255
+router violations, antennas             0, 0         0, 0
+======================================= ============ ============
+
+Every clock target of the design specification, section 7.1, is met:
+``scripts/check_clocks.py`` passes the ECO's clock report of run I, and
+refuses that of run H (tests/cases/clocks_bad.rpt) for its spread at SS and
+its two egress offsets at SS. The worst hold path at FF is now a scan link
+(SI pin) between two leaves of the changed subtrees, at +7.6 ps.

@@ -26,3 +26,5 @@ cts_closure_g,bed4da7+skew 0,route (global),-213.2,,8.2,,,,
 cts_closure_h,aa55963,eco,28.5,0.0,14.0,0,0,12607.2,83125
 signoff_port_buffer,bed4da7,signoff (stopped),27.5,0.0,8.1,0,,12513.6,82439
 signoff_fourth,aa55963,signoff,39.7,0.0,12.2,0,0,12607.2,83125
+cts_closure_i,a765ddf,eco,28.5,0.0,7.6,0,0,12607.5,83131
+signoff_fifth,a765ddf,signoff,36.6,0.0,7.8,0,0,12607.5,83131

@@ -2,16 +2,16 @@ name,figure,value
 rlnc_decoder,bench_ingress_stall_cycles,4
 rlnc_decoder,bench_packet_cycles,69
 rlnc_decoder,bench_release_latency_cycles,6
-rlnc_decoder,cell_area_um2,12607.2
+rlnc_decoder,cell_area_um2,12607.5
 rlnc_decoder,core_area_um2,58162.3
 rlnc_decoder,die_area_um2,61222
 rlnc_decoder,excepted_endpoints,326
 rlnc_decoder,exceptions,10
-rlnc_decoder,hold_slack_ns,0.012228
+rlnc_decoder,hold_slack_ns,0.00779
 rlnc_decoder,max_delays_ns,0.9
 rlnc_decoder,period_ns,0.9
-rlnc_decoder,power_mw,117.707
-rlnc_decoder,setup_slack_ns,0.0397
+rlnc_decoder,power_mw,117.702
+rlnc_decoder,setup_slack_ns,0.03658
 rlnc_decoder,synth_cells,70848
 rlnc_decoder,timed_endpoints,62460
-rlnc_decoder,wire_length_um,1.13803e+06
+rlnc_decoder,wire_length_um,1.13806e+06
