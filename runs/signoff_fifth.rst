@@ -87,7 +87,13 @@ Every path that touches an SRAM, and the SRAMs' share of power and IR drop,
 rest on the typical-only macro views and are estimates. The drc check ran
 the flow's deck on 126 of the die's 630 windows of 10 um, the sign-off
 command's own choice, and the 75,130 markers in rules that stock blocks
-break too were not judged.
+break too were not judged. Two further draws ran on the same layout
+afterwards, each with its own output folder and 4 jobs:
+``signoff run --only drc --seed 2`` passed in 2,420 s (71,725 markers in
+stock rules left unjudged) and ``--seed 3`` passed in 2,140 s (71,124).
+Each drew 126 windows, which may overlap each other and the sign-off's
+draw; which windows the three draws share was not worked out, so at most
+378 of the 630 windows have been drawn, and the rest have not.
 
 After the sign-off run the target's own checks passed: the scan shift of
 all 16 chains and its bypassed chain refused, the route report (router and
