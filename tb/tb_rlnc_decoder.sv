@@ -940,6 +940,34 @@ module tb_rlnc_decoder;
     check_register(REG_LOST, 32'd0, "LOST");
     check_register(REG_EPOCH, 32'd1, "EPOCH");
 
+    // The sweep of 9201 waits behind 9203 and commits in the cycle after it. From
+    // the last beat, 9201 then comes out in 66 cycles (commit 3, sweep commit 1,
+    // the second sweep 3 later and 9 long, its job 1, the queue and one pass with
+    // its write-back 47, the header 2), plus up to 7 for the phase of the pass.
+    // The coefficients are fixed, so eight delays of the last beat meet every phase.
+    for (int k = 0; k < 8; k++) begin
+      int unsigned last_beat;
+      int unsigned latency;
+      begin_case($sformatf("sweep behind a packet, last beat %0d cycles late", 100 + k), 16'h0B20 + 16'(k));
+      u_egress.expect_range(16'd9200, 4, salt);
+      repair = vector_set('0, 16'd9200, 16'd9201, 8'h53);
+      repair = vector_set(repair, 16'd9200, 16'd9203, 8'h2E);
+      send_coded(16'd9200, repair);
+      send_systematic(16'd9202, 16'd9200);
+      repair = vector_set('0, 16'd9200, 16'd9200, 8'hC4);
+      repair = vector_set(repair, 16'd9200, 16'd9202, 8'h17);
+      send_coded(16'd9200, repair);
+      u_ingress.last_beat_delay = 100 + k;
+      send_systematic(16'd9203, 16'd9200);
+      u_ingress.last_beat_delay = 0;
+      last_beat = u_ingress.last_beat_cycle;
+      end_case();
+      latency = u_egress.release_cycle(16'd9201) - last_beat;
+      if (u_egress.release_cycle(16'd9201) != 0 && latency > 73) begin
+        fail($sformatf("source 9201 released %0d cycles after the last beat of 9203, limit 73", latency));
+      end
+    end
+
     begin_case("redundant only if resolved", 16'h0B0A);
     u_egress.expect_range(16'd10000, 2, salt);
     send_coded(16'd10000, dense_vector(16'd10000, 16'd10000, 16'd10001));
