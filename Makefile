@@ -13,6 +13,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_DIR  := $(FLOW)
 
 include tools/tools.mk
+include tools/change.mk
 -include model/murphi/model.mk
 
 .PHONY: all synth floorplan pdn scan place cts route eco finish gds picture early check-floorplan check-floorplan-fails \
@@ -509,6 +510,67 @@ four-state-fails:
 	    echo "four-state failed on the bad egress, but not on m_axis_tvalid"; exit 1; \
 	fi
 
+# Netlist run
+.PHONY: four-state-gate four-state-gate-fails
+
+FOUR_STATE_GATE_NET  ?= $(firstword $(wildcard $(CHANGE_FLOW)/final/$(DESIGN).v) $(CHANGE_FLOW)/eco/$(DESIGN).v)
+FOUR_STATE_GATE_DIR  ?= $(CHANGE_DIR)/four_state
+FOUR_STATE_CELL_DIR  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+FOUR_STATE_CELL_RVT   = $(wildcard $(FOUR_STATE_CELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
+FOUR_STATE_CELLS      = $(foreach flavor,R L SL,$(patsubst %.v,$(FOUR_STATE_GATE_DIR)/cells/%_$(flavor).v,$(notdir $(FOUR_STATE_CELL_RVT))))
+FOUR_STATE_GATE_BENCH = $(filter-out models/ICGx1_ASAP7_75t_R.sv tb/four_state_tb.sv,$(FOUR_STATE_BENCH)) \
+                        $(FOUR_STATE_GATE_DIR)/four_state_tb.sv
+
+# The kit has RVT models only, so each is copied once for every Vt flavor,
+# and its clock gates stand in for the bench's. The flat netlist keeps the
+# macros' names as escaped identifiers, which the bench's generate loop
+# cannot reach, so a copy of the bench names every macro pin.
+four-state-gate:
+	@test -f "$(FOUR_STATE_GATE_NET)" || { echo "four-state-gate: no netlist $(FOUR_STATE_GATE_NET)"; exit 1; }
+	@test -n "$(FOUR_STATE_CELL_RVT)" || { echo "four-state-gate: no cell models in $(FOUR_STATE_CELL_DIR)"; exit 1; }
+	@rm -rf $(FOUR_STATE_GATE_DIR)/cells && mkdir -p $(FOUR_STATE_GATE_DIR)/cells
+	@for model in $(FOUR_STATE_CELL_RVT); do \
+	    for flavor in R L SL; do \
+	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $$model > $(FOUR_STATE_GATE_DIR)/cells/$$(basename $$model .v)_$$flavor.v || exit 1; \
+	    done; \
+	done
+	@awk '/begin : g_bank_pins/ { skip = 1; \
+	          for (k = 0; k < 16; k++) { \
+	              printf "  assign bank_enable[%d] = dut.\\u_store.g_bank[%d].u_sram.u_macro .ce_in;\n", k, k; \
+	              printf "  assign bank_write[%d]  = dut.\\u_store.g_bank[%d].u_sram.u_macro .we_in;\n", k, k } \
+	          print ""; \
+	          print "  assign row_enable = {dut.\\u_row_memory.u_sram_high.u_macro .ce_in, dut.\\u_row_memory.u_sram_low.u_macro .ce_in};"; \
+	          print "  assign row_write  = {dut.\\u_row_memory.u_sram_high.u_macro .we_in, dut.\\u_row_memory.u_sram_low.u_macro .we_in};" } \
+	      skip { if (/^  assign row_write/) skip = 0; next } \
+	      { print }' tb/four_state_tb.sv > $(FOUR_STATE_GATE_DIR)/four_state_tb.sv
+	@if cmp -s tb/four_state_tb.sv $(FOUR_STATE_GATE_DIR)/four_state_tb.sv; then \
+	    echo "four-state-gate: the copy of tb/four_state_tb.sv kept the RTL's macro pins"; exit 1; \
+	fi
+	@$(MAKE) --no-print-directory four-state FOUR_STATE_DIR=$(FOUR_STATE_GATE_DIR) FOUR_STATE_RUN="$(FOUR_STATE_GATE_RUN)" \
+	    FOUR_STATE_RTL="$(FOUR_STATE_CELLS) $(FOUR_STATE_GATE_NET)" FOUR_STATE_BENCH="$(FOUR_STATE_GATE_BENCH)"
+
+# A copy of the netlist whose egress FIFO count flops load their own QN has
+# no reset on that count and must leave m_axis_tvalid unknown.
+FOUR_STATE_GATE_BAD_DIR = $(CHANGE_DIR)/four_state_bad
+FOUR_STATE_GATE_BAD     = $(FOUR_STATE_GATE_BAD_DIR)/$(DESIGN).v
+
+four-state-gate-fails:
+	@test -f "$(FOUR_STATE_GATE_NET)" || { echo "four-state-gate-fails: no netlist $(FOUR_STATE_GATE_NET)"; exit 1; }
+	@mkdir -p $(FOUR_STATE_GATE_BAD_DIR)
+	@perl -0pe 's{^( *\w+ +\\u_egress\.count_held\[\d+\]\$$\S* +\(.*?\);)}{my $$cell = $$1; my ($$qn) = $$cell =~ /\.QN\(([^)]*)\)/; $$cell =~ s/\.D\([^)]*\)/.D($$qn)/; $$cell}gems' \
+	    $(FOUR_STATE_GATE_NET) > $(FOUR_STATE_GATE_BAD)
+	@if cmp -s $(FOUR_STATE_GATE_NET) $(FOUR_STATE_GATE_BAD); then \
+	    echo "four-state-gate-fails: the copy of $(FOUR_STATE_GATE_NET) kept its FIFO count inputs"; exit 1; \
+	fi
+	@if $(MAKE) --no-print-directory four-state-gate FOUR_STATE_GATE_DIR=$(FOUR_STATE_GATE_BAD_DIR) \
+	        FOUR_STATE_GATE_NET=$(FOUR_STATE_GATE_BAD); then \
+	    echo "four-state passed a netlist without its FIFO count reset"; exit 1; \
+	elif grep -q "m_axis_tvalid is x" $(FOUR_STATE_GATE_BAD_DIR)/run.log; then \
+	    echo "four-state refused a netlist without its FIFO count reset, as it must"; \
+	else \
+	    echo "four-state failed on the bad netlist, but not on m_axis_tvalid"; exit 1; \
+	fi
+
 # ----------------------------------------------------------------------------
 # Coverage and mutants of the bench
 # ----------------------------------------------------------------------------
@@ -520,6 +582,95 @@ coverage:
 
 mutants:
 	signoff run $(CONFIG) -j $(THREADS) --only mutants --out build/signoff/mutants
+
+# ----------------------------------------------------------------------------
+# Release 1.2: the DEPENDENT counter, as an ECO on release 1.1
+# ----------------------------------------------------------------------------
+
+# The change stands in eco/ as patches to the RTL, the testbench, the model
+# and the bench list of design.json. They are applied to a copy in the build
+# folder, so that rtl/ and tb/ stay those of release 1.1.
+CHANGE         := dependent
+CHANGE_DIR     := build/$(CHANGE)
+CHANGE_SRC     := $(CHANGE_DIR)/src
+CHANGE_DESIGN  := $(CHANGE_SRC)/design.json
+CHANGE_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch eco/design.patch
+
+.PHONY: change-src
+
+change-src: $(CHANGE_DESIGN)
+
+$(CHANGE_DIR)/src.key: FORCE
+	$(call stamp,design.json $(RTL_FILES) $(wildcard tb/*.sv model/*.py model/murphi/*) $(CHANGE_PATCHES) scripts/change_design.py)
+
+$(CHANGE_DESIGN): $(CHANGE_DIR)/src.key
+	@rm -rf $(CHANGE_SRC) && mkdir -p $(CHANGE_SRC)
+	@cp -r rtl tb model $(CHANGE_SRC)/
+	@cp design.json $(CHANGE_SRC)/design.base.json
+	@cd $(CHANGE_SRC) && mv design.base.json design.json && \
+	    for patch in $(CHANGE_PATCHES); do \
+	        if [ -s $(CURDIR)/$$patch ]; then patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; fi; \
+	    done && mv design.json design.patched.json
+	python3 scripts/change_design.py --design $(CHANGE_SRC)/design.patched.json --root $(CHANGE_SRC) --out $@
+
+# The patched RTL is synthesized as release 1.1 was, and only the fan-in
+# cones of the registers listed in eco/changed_registers.txt are taken from
+# it into release 1.1's routed database.
+CHANGE_FLOW      := $(CHANGE_DIR)/flow
+CHANGE_SYNTH     := $(CHANGE_FLOW)/synth/$(DESIGN).v
+CHANGE_PATCH     := $(CHANGE_FLOW)/patch/netlist.patch
+CHANGE_DB        := $(CHANGE_FLOW)/change/$(DESIGN).odb
+CHANGE_RTL        = $(shell python3 scripts/design_files.py $(CHANGE_DESIGN) 2>/dev/null)
+CHANGE_STAGE_ENV := CHANGE_START_DB=$(ECO_DB) CHANGE_PATCH=$(CHANGE_PATCH) CHANGE_CHAINS=$(SCAN_CHAINS) \
+                    CHANGE_REPAIR_HOOK=$(CHANGE_REPAIR_HOOK) FLOW_DIR=$(CHANGE_FLOW)
+
+.PHONY: change-synth change-patch change
+
+define change_stage
+	@mkdir -p $(CHANGE_FLOW)/logs
+	@echo "$(1): $(CHANGE_FLOW)/logs/$(1).log"
+	@$(2) > $(CHANGE_FLOW)/logs/$(1).log 2>&1 || { tail -40 $(CHANGE_FLOW)/logs/$(1).log; exit 1; }
+endef
+
+change-synth: $(CHANGE_SYNTH)
+change-patch: $(CHANGE_PATCH)
+change: $(CHANGE_DB)
+
+$(CHANGE_FLOW)/synth.key: $(CHANGE_DESIGN) FORCE
+	$(call stamp,$(CHANGE_DESIGN) $(CHANGE_RTL) $(SDC) tools/synth.tcl tools/tools.mk)
+
+$(CHANGE_SYNTH): $(CHANGE_FLOW)/synth.key
+	@mkdir -p $(@D) $(CHANGE_FLOW)/logs
+	@python3 scripts/design_files.py $(CHANGE_DESIGN) > $(CHANGE_FLOW)/synth/files.f
+	$(call change_stage,synth,$(SYNTH_RUN) $(DESIGN) $(CHANGE_FLOW)/synth/files.f $(FUNC_SDC) $(CHANGE_FLOW)/synth $(THREADS))
+
+$(CHANGE_FLOW)/patch.key: $(SYNTH_NET) $(CHANGE_SYNTH) $(ECO_NET) FORCE
+	$(call stamp,$(SYNTH_NET) $(CHANGE_SYNTH) $(ECO_NET) eco/changed_registers.txt scripts/change_netlist.py)
+
+$(CHANGE_PATCH): $(CHANGE_FLOW)/patch.key
+	@mkdir -p $(@D)
+	python3 scripts/change_netlist.py --old $(SYNTH_NET) --new $(CHANGE_SYNTH) --registers eco/changed_registers.txt \
+	    --layout $(ECO_NET) --liberty $(LIBERTY_SS) --prefix eco_dependent_ --out $@ --report $(CHANGE_FLOW)/patch/netlist.rpt
+
+$(CHANGE_FLOW)/change.key: $(ECO_DB) $(CHANGE_PATCH) FORCE
+	$(call stamp,$(ECO_DB) $(CHANGE_PATCH) $(SCAN_CHAINS) flow/change.tcl flow/change_settings.tcl $(SETTINGS) $(SDC) tools/tools.mk)
+
+$(CHANGE_DB): $(CHANGE_FLOW)/change.key
+	$(call change_stage,change,$(CHANGE_STAGE_ENV) $(PNR_RUN) flow/change.tcl)
+	@cat $(CHANGE_FLOW)/change/change.rpt
+
+CHANGE_ECO_DB := $(CHANGE_FLOW)/eco/$(DESIGN).odb
+
+.PHONY: change-repair
+
+change-repair: $(CHANGE_ECO_DB)
+
+$(CHANGE_FLOW)/eco.key: $(CHANGE_DB) FORCE
+	$(call stamp,$(CHANGE_DB) flow/change_repair.tcl flow/change_settings.tcl flow/clock_report.tcl flow/scan_hold.tcl $(SETTINGS) $(SDC) tools/tools.mk tools/change.mk $(CHANGE_REPAIR_HOOK))
+
+$(CHANGE_ECO_DB): $(CHANGE_FLOW)/eco.key
+	$(call change_stage,eco,$(CHANGE_STAGE_ENV) $(PNR_RUN) flow/change_repair.tcl)
+	@cat $(CHANGE_FLOW)/eco/eco.rpt
 
 # ----------------------------------------------------------------------------
 # Model and CI

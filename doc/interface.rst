@@ -6,8 +6,9 @@ The decoder takes coded packets on a 128-bit AXI4-Stream ingress and
 releases decoded source packets, in sequence order, on a 128-bit
 AXI4-Stream egress. A register ring on its own clock reads its counters and
 sets its idle limit and flush. This document gives what is seen at the
-ports and registers. The design itself is in the *RLNC Decoder Partition:
-Design Specification*.
+ports and registers of releases 1.1 and 1.2, which differ only in how
+dependent packets are counted (sections 3.2 and 5). The design itself is in
+the *RLNC Decoder Partition: Design Specification*.
 
 1. Ports
 ========
@@ -108,19 +109,33 @@ and is the reference for the egress stream.
 3.2 Dropped packets
 -------------------
 
-Each dropped packet increments one counter of section 5.
+A packet is dropped for one of the reasons below, which increments the
+counter of section 5 given for the release. A packet counts at most once.
 
-============ =====================================================================
-Reason       Condition
-============ =====================================================================
-length       ``s_axis_tlast`` on a beat other than 68, or no ``s_axis_tlast``
-             by beat 68; only the header's slide takes effect
-stale        a nonzero coefficient for a source older than the window base
-redundant    support within resolved columns, or all 64 columns pivoted;
-             the payload is not stored
-dependent    the vector reduces to zero
-epoch        a flush ran between the packet's header and its commit
-============ =====================================================================
+============ ======================================================= =========== ===========
+Reason       Condition                                               Release 1.1 Release 1.2
+============ ======================================================= =========== ===========
+length       ``s_axis_tlast`` on a beat other than 68, or no         DROPPED     DROPPED
+             ``s_axis_tlast`` by beat 68. Only the header's slide
+             takes effect.
+stale        a nonzero coefficient for a source older than the       STALE       STALE
+             window base
+redundant    support within resolved columns, or all 64 columns      REDUNDANT   REDUNDANT
+             pivoted. The payload is not stored.
+dependent    the vector reduces to zero against the rows held        REDUNDANT   DEPENDENT
+epoch        a flush ran between the packet's header and its commit  none        none
+============ ======================================================= =========== ===========
+
+A vector with no nonzero coefficient has empty support, so it is redundant.
+Stale and redundant packets are dropped at their header and do not count
+again at a bad tlast. The dependent and epoch checks are made at the
+packet's commit, which needs a good ``s_axis_tlast``, so a packet of wrong
+length that passed its header counts as length. A packet that ends before
+beat 4 has no effect and counts nowhere.
+
+A dependent packet points to coding loss at the encoder, and a redundant one
+to repair sent beyond need. Release 1.1 counts both in REDUNDANT. Release 1.2
+counts them apart.
 
 4. Register Ring
 ================
@@ -169,26 +184,33 @@ Registers are 32 bits wide. Core registers cross to core_clk and take
 effect in the core cycle in which the request arrives there. A counter is
 32 bits, wraps, and clears at core reset.
 
-======== ================== ====== ====== ========== ==============================================
-Address  Name               Domain Access Reset      Description
-======== ================== ====== ====== ========== ==============================================
-0x00     ID                 ring   RO     0x524C4E43 block identifier
-0x01     SCRATCH            ring   RW     0          scratch register
-0x02     STATUS             core   RO     0          [0] window empty, [1] flush running,
-                                                     [2] ingress stalled
-0x03     CONTROL            core   WO     0          [0] write 1 to start a flush
-0x04     IDLE_LIMIT         core   RW     0x00100000 idle flush limit in core cycles, 0 disables
-0x05     EPOCH              core   RO     0          flushes since reset, 16 bits
-0x06     WINDOW             core   RO     0          [15:0] window base, [31:16] release pointer
-0x07     COMMITTED          core   RO     0          packets committed
-0x08     DROPPED            core   RO     0          packets dropped for length
-0x09     STALE              core   RO     0          packets dropped as stale
-0x0A     REDUNDANT          core   RO     0          packets dropped as redundant or dependent
-0x0B     RELEASED           core   RO     0          sources released
-0x0C     LOST               core   RO     0          sources declared lost
-======== ================== ====== ====== ========== ==============================================
+The register map of both releases is below. A register marked with one
+release exists, or has the description given, in that release only.
 
-Any other address answers with status bit 1 set and reads zero.
+======== ================== ======= ====== ====== ========== ==============================================
+Address  Name               Release Domain Access Reset      Description
+======== ================== ======= ====== ====== ========== ==============================================
+0x00     ID                 both    ring   RO     0x524C4E43 block identifier
+0x01     SCRATCH            both    ring   RW     0          scratch register
+0x02     STATUS             both    core   RO     0          [0] window empty, [1] flush running,
+                                                             [2] ingress stalled
+0x03     CONTROL            both    core   WO     0          [0] write 1 to start a flush
+0x04     IDLE_LIMIT         both    core   RW     0x00100000 idle flush limit in core cycles, 0 disables
+0x05     EPOCH              both    core   RO     0          flushes since reset, 16 bits
+0x06     WINDOW             both    core   RO     0          [15:0] window base, [31:16] release pointer
+0x07     COMMITTED          both    core   RO     0          packets committed
+0x08     DROPPED            both    core   RO     0          packets dropped for length
+0x09     STALE              both    core   RO     0          packets dropped as stale
+0x0A     REDUNDANT          1.1     core   RO     0          packets dropped as redundant or dependent
+0x0A     REDUNDANT          1.2     core   RO     0          packets dropped as redundant only
+0x0B     RELEASED           both    core   RO     0          sources released
+0x0C     LOST               both    core   RO     0          sources declared lost
+0x0D     DEPENDENT          1.2     core   RO     0          packets dropped as dependent
+======== ================== ======= ====== ====== ========== ==============================================
+
+Any other address answers with status bit 1 set and reads zero. In release
+1.1 this includes 0x0D, so a read of 0x0D with the core out of reset tells
+the two releases apart. ID reads the same in both.
 
 6. Resets
 =========

@@ -117,6 +117,9 @@ The message model leaves out the following.
   tlast, and a packet that ends before beat 4, which never reaches the
   window control.
 * Scale-only engine passes (GF(2)).
+* The counters. A packet dropped as redundant at its header and one found
+  dependent at its reduction are told apart, but neither is counted, so the
+  models are the same for releases 1.1 and 1.2.
 
 The pipeline model also leaves out the following.
 
