@@ -3,8 +3,26 @@
 # ============================================================================
 
 DESIGN   := rlnc_decoder
-CONFIG   := signoff/$(DESIGN).toml
 FLOW     ?= build/flow
+
+# Release 1.1 is built in build/flow. Release 1.2, the DEPENDENT counter
+# ECO, is built from release 1.1's routed database in build/dependent/flow:
+# with FLOW set to that folder (as the targets eco-1.2 and signoff-1.2 do),
+# the stages from finish on, the views and the checks work on the ECO, and
+# the ECO's own stages stand in for synthesis to the ECO stage.
+RELEASE_FLOW := build/flow
+CHANGE       := dependent
+CHANGE_DIR   := build/$(CHANGE)
+CHANGE_FLOW  := $(CHANGE_DIR)/flow
+CHANGE_SRC   := $(CHANGE_DIR)/src
+
+ifeq ($(FLOW),$(CHANGE_FLOW))
+CONFIG      := signoff/$(DESIGN)_$(CHANGE).toml
+DESIGN_JSON := $(CHANGE_SRC)/design.json
+else
+CONFIG      := signoff/$(DESIGN).toml
+DESIGN_JSON := design.json
+endif
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SDC      := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
@@ -53,7 +71,7 @@ LIBERTY_SS := $(foreach vt,RVT LVT SLVT,\
                 $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
               $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
 
-RTL_FILES   = $(shell python3 scripts/design_files.py design.json)
+RTL_FILES   = $(shell python3 scripts/design_files.py $(DESIGN_JSON))
 
 # The GDS merge runs in KLayout's Python module.
 GDS_RUN    := python3
@@ -65,6 +83,36 @@ GDS_RUN    := python3
 SYNTH_NET := $(FLOW)/synth/$(DESIGN).v
 
 synth: $(SYNTH_NET)
+
+FLOORPLAN_DB := $(FLOW)/floorplan/$(DESIGN).odb
+PDN_DB       := $(FLOW)/pdn/$(DESIGN).odb
+SCAN_DB      := $(FLOW)/scan/$(DESIGN).odb
+PLACE_DB     := $(FLOW)/place/$(DESIGN).odb
+PLACE_DEF    := $(FLOW)/place/$(DESIGN).def
+CTS_DB       := $(FLOW)/cts/$(DESIGN).odb
+ROUTE_DB     := $(FLOW)/route/$(DESIGN).odb
+ROUTE_NET    := $(FLOW)/route/$(DESIGN).v
+ECO_DB       := $(FLOW)/eco/$(DESIGN).odb
+ECO_NET      := $(FLOW)/eco/$(DESIGN).v
+FINAL_DB     := $(FLOW)/final/$(DESIGN).odb
+FINAL_DEF    := $(FLOW)/final/$(DESIGN).def
+FINAL_NET    := $(FLOW)/final/$(DESIGN).v
+FINAL_GDS    := $(FLOW)/final/$(DESIGN).gds
+
+floorplan: $(FLOORPLAN_DB)
+pdn: $(PDN_DB)
+scan: $(SCAN_DB)
+place: $(PLACE_DB)
+
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+eco: $(ECO_DB)
+finish: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+
+# Release 1.1's stages, from synthesis to the ECO stage. In the ECO's build
+# the ECO's own stages make its synthesis netlist and its ECO database.
+ifeq ($(FLOW),$(RELEASE_FLOW))
 
 $(FLOW)/synth.key: FORCE
 	$(call stamp,design.json $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk)
@@ -78,17 +126,6 @@ $(SYNTH_NET): $(FLOW)/synth.key
 # ----------------------------------------------------------------------------
 # Layout stages, each from the last one's checkpoint
 # ----------------------------------------------------------------------------
-
-FLOORPLAN_DB := $(FLOW)/floorplan/$(DESIGN).odb
-PDN_DB       := $(FLOW)/pdn/$(DESIGN).odb
-SCAN_DB      := $(FLOW)/scan/$(DESIGN).odb
-PLACE_DB     := $(FLOW)/place/$(DESIGN).odb
-PLACE_DEF    := $(FLOW)/place/$(DESIGN).def
-
-floorplan: $(FLOORPLAN_DB)
-pdn: $(PDN_DB)
-scan: $(SCAN_DB)
-place: $(PLACE_DB)
 
 $(FLOW)/floorplan.key: $(SYNTH_NET) FORCE
 	$(call stamp,$(SYNTH_NET) flow/floorplan.tcl flow/pin_order.txt $(SETTINGS) tools/tools.mk)
@@ -113,22 +150,6 @@ $(PLACE_DB): $(FLOW)/place.key
 
 $(PLACE_DEF): $(PLACE_DB)
 
-CTS_DB    := $(FLOW)/cts/$(DESIGN).odb
-ROUTE_DB  := $(FLOW)/route/$(DESIGN).odb
-ECO_DB    := $(FLOW)/eco/$(DESIGN).odb
-ECO_NET   := $(FLOW)/eco/$(DESIGN).v
-FINAL_DB  := $(FLOW)/final/$(DESIGN).odb
-FINAL_DEF := $(FLOW)/final/$(DESIGN).def
-FINAL_NET := $(FLOW)/final/$(DESIGN).v
-FINAL_GDS := $(FLOW)/final/$(DESIGN).gds
-ROUTE_NET := $(FLOW)/route/$(DESIGN).v
-
-cts: $(CTS_DB)
-route: $(ROUTE_DB)
-eco: $(ECO_DB)
-finish: $(FINAL_DEF)
-gds: $(FINAL_GDS)
-
 $(FLOW)/cts.key: $(PLACE_DB) FORCE
 	$(call stamp,$(PLACE_DB) flow/cts.tcl flow/clock_report.tcl flow/scan_hold.tcl flow/sram_tap.tcl flow/scan_order.tcl $(SETTINGS) $(SDC) tools/tools.mk)
 $(CTS_DB): $(FLOW)/cts.key
@@ -149,13 +170,16 @@ $(ECO_DB): $(FLOW)/eco.key
 	$(call run_stage,eco,$(PNR_RUN) flow/eco.tcl)
 	@cat $(FLOW)/eco/eco.rpt
 
+$(ROUTE_NET): $(ROUTE_DB)
+$(ECO_NET): $(ECO_DB)
+
+endif
+
 $(FLOW)/finish.key: $(ECO_DB) FORCE
 	$(call stamp,$(ECO_DB) flow/finish.tcl $(SETTINGS) tools/tools.mk)
 $(FINAL_DEF): $(FLOW)/finish.key
 	$(call run_stage,finish,$(PNR_RUN) flow/finish.tcl)
 
-$(ROUTE_NET): $(ROUTE_DB)
-$(ECO_NET): $(ECO_DB)
 $(FINAL_DB) $(FINAL_NET): $(FINAL_DEF)
 
 $(FLOW)/gds.key: $(FINAL_DEF) FORCE
@@ -265,7 +289,11 @@ check-clocks-fails:
 
 # A pattern through each of the 16 chains, on the routed netlist by default
 SCAN_NET    ?= $(ECO_NET)
+ifeq ($(FLOW),$(CHANGE_FLOW))
+SCAN_CHAINS := $(FLOW)/change/scan_chains.rpt
+else
 SCAN_CHAINS := $(FLOW)/cts/scan_chains.rpt
+endif
 
 scan-shift: $(SCAN_NET)
 	python3 scripts/scan_shift.py --netlist $(SCAN_NET) --chains $(SCAN_CHAINS) \
@@ -440,14 +468,24 @@ bench:
 # A whole run at about 100,000 cells needs most of the machine's memory with
 # more than four jobs. The project's own checks run after it, and any failure
 # fails the target.
-SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL_GDS) $(FINAL_NET) views
+# The ECO keeps release 1.1's placement, so the floorplan and cell checks of
+# the placed design are release 1.1's; it is checked on its netlist instead.
+ifeq ($(FLOW),$(CHANGE_FLOW))
+SIGNOFF_OUT    ?= build/signoff/$(DESIGN)_$(CHANGE)
+SIGNOFF_CHECKS := scan-shift scan-shift-fails check-route check-clocks check-clocks-fails \
+                  four-state-gate four-state-gate-fails views-fails
+else
+SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
+SIGNOFF_CHECKS := scan-shift scan-shift-fails check-route check-clocks check-clocks-fails \
+                  check-floorplan four-state cell-report views-fails
+endif
+
+signoff: $(FINAL_GDS) $(FINAL_NET) views $(SIGNOFF_INPUTS)
 	signoff run $(CONFIG) -j 4 -D flow=$(FLOW) -D layout=$(FLOW)/final --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
 	    status=$$?; \
-	    $(MAKE) --no-print-directory -k scan-shift scan-shift-fails check-route check-clocks check-clocks-fails \
-	        check-floorplan four-state cell-report views-fails SCAN_NET=$(FINAL_NET) || status=1; \
+	    $(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) SCAN_NET=$(FINAL_NET) FOUR_STATE_GATE_NET=$(FINAL_NET) || status=1; \
 	    exit $$status
 
 # ----------------------------------------------------------------------------
@@ -590,18 +628,16 @@ mutants:
 # The change stands in eco/ as patches to the RTL, the testbench, the model
 # and the bench list of design.json. They are applied to a copy in the build
 # folder, so that rtl/ and tb/ stay those of release 1.1.
-CHANGE         := dependent
-CHANGE_DIR     := build/$(CHANGE)
-CHANGE_SRC     := $(CHANGE_DIR)/src
 CHANGE_DESIGN  := $(CHANGE_SRC)/design.json
 CHANGE_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch eco/design.patch
+RELEASE_RTL     = $(shell python3 scripts/design_files.py design.json)
 
 .PHONY: change-src
 
 change-src: $(CHANGE_DESIGN)
 
 $(CHANGE_DIR)/src.key: FORCE
-	$(call stamp,design.json $(RTL_FILES) $(wildcard tb/*.sv model/*.py model/murphi/*) $(CHANGE_PATCHES) scripts/change_design.py)
+	$(call stamp,design.json $(RELEASE_RTL) $(wildcard tb/*.sv tb/unit/*.sv model/*.py model/murphi/*) $(CHANGE_PATCHES) scripts/change_design.py)
 
 $(CHANGE_DESIGN): $(CHANGE_DIR)/src.key
 	@rm -rf $(CHANGE_SRC) && mkdir -p $(CHANGE_SRC)
@@ -613,18 +649,29 @@ $(CHANGE_DESIGN): $(CHANGE_DIR)/src.key
 	    done && mv design.json design.patched.json
 	python3 scripts/change_design.py --design $(CHANGE_SRC)/design.patched.json --root $(CHANGE_SRC) --out $@
 
+# Release 1.1's results that the ECO starts from. Outside release 1.1's own
+# build they are made by a call of make on that build.
+RELEASE_SYNTH  := $(RELEASE_FLOW)/synth/$(DESIGN).v
+RELEASE_ECO_DB := $(RELEASE_FLOW)/eco/$(DESIGN).odb
+RELEASE_NET    := $(RELEASE_FLOW)/eco/$(DESIGN).v
+RELEASE_CHAINS := $(RELEASE_FLOW)/cts/scan_chains.rpt
+
+ifneq ($(FLOW),$(RELEASE_FLOW))
+$(RELEASE_ECO_DB) $(RELEASE_NET) $(RELEASE_SYNTH) $(RELEASE_CHAINS):
+	$(MAKE) --no-print-directory FLOW=$(RELEASE_FLOW) eco
+endif
+
 # The patched RTL is synthesized as release 1.1 was, and only the fan-in
 # cones of the registers listed in eco/changed_registers.txt are taken from
 # it into release 1.1's routed database.
-CHANGE_FLOW      := $(CHANGE_DIR)/flow
 CHANGE_SYNTH     := $(CHANGE_FLOW)/synth/$(DESIGN).v
 CHANGE_PATCH     := $(CHANGE_FLOW)/patch/netlist.patch
 CHANGE_DB        := $(CHANGE_FLOW)/change/$(DESIGN).odb
 CHANGE_RTL        = $(shell python3 scripts/design_files.py $(CHANGE_DESIGN) 2>/dev/null)
-CHANGE_STAGE_ENV := CHANGE_START_DB=$(ECO_DB) CHANGE_PATCH=$(CHANGE_PATCH) CHANGE_CHAINS=$(SCAN_CHAINS) \
+CHANGE_STAGE_ENV := CHANGE_START_DB=$(RELEASE_ECO_DB) CHANGE_PATCH=$(CHANGE_PATCH) CHANGE_CHAINS=$(RELEASE_CHAINS) \
                     CHANGE_REPAIR_HOOK=$(CHANGE_REPAIR_HOOK) FLOW_DIR=$(CHANGE_FLOW)
 
-.PHONY: change-synth change-patch change
+.PHONY: change-synth change-patch change change-start
 
 define change_stage
 	@mkdir -p $(CHANGE_FLOW)/logs
@@ -644,22 +691,27 @@ $(CHANGE_SYNTH): $(CHANGE_FLOW)/synth.key
 	@python3 scripts/design_files.py $(CHANGE_DESIGN) > $(CHANGE_FLOW)/synth/files.f
 	$(call change_stage,synth,$(SYNTH_RUN) $(DESIGN) $(CHANGE_FLOW)/synth/files.f $(FUNC_SDC) $(CHANGE_FLOW)/synth $(THREADS))
 
-$(CHANGE_FLOW)/patch.key: $(SYNTH_NET) $(CHANGE_SYNTH) $(ECO_NET) FORCE
-	$(call stamp,$(SYNTH_NET) $(CHANGE_SYNTH) $(ECO_NET) eco/changed_registers.txt scripts/change_netlist.py)
+$(CHANGE_FLOW)/patch.key: $(RELEASE_SYNTH) $(CHANGE_SYNTH) $(RELEASE_NET) FORCE
+	$(call stamp,$(RELEASE_SYNTH) $(CHANGE_SYNTH) $(RELEASE_NET) eco/changed_registers.txt scripts/change_netlist.py)
 
 $(CHANGE_PATCH): $(CHANGE_FLOW)/patch.key
 	@mkdir -p $(@D)
-	python3 scripts/change_netlist.py --old $(SYNTH_NET) --new $(CHANGE_SYNTH) --registers eco/changed_registers.txt \
-	    --layout $(ECO_NET) --liberty $(LIBERTY_SS) --prefix eco_dependent_ --out $@ --report $(CHANGE_FLOW)/patch/netlist.rpt
+	python3 scripts/change_netlist.py --old $(RELEASE_SYNTH) --new $(CHANGE_SYNTH) --registers eco/changed_registers.txt \
+	    --layout $(RELEASE_NET) --liberty $(LIBERTY_SS) --prefix eco_dependent_ --out $@ --report $(CHANGE_FLOW)/patch/netlist.rpt
 
-$(CHANGE_FLOW)/change.key: $(ECO_DB) $(CHANGE_PATCH) FORCE
-	$(call stamp,$(ECO_DB) $(CHANGE_PATCH) $(SCAN_CHAINS) flow/change.tcl flow/change_settings.tcl $(SETTINGS) $(SDC) tools/tools.mk)
+$(CHANGE_FLOW)/change.key: $(RELEASE_ECO_DB) $(RELEASE_CHAINS) $(CHANGE_PATCH) FORCE
+	$(call stamp,$(RELEASE_ECO_DB) $(CHANGE_PATCH) $(RELEASE_CHAINS) flow/change.tcl flow/change_settings.tcl $(SETTINGS) $(SDC) tools/tools.mk)
 
 $(CHANGE_DB): $(CHANGE_FLOW)/change.key
 	$(call change_stage,change,$(CHANGE_STAGE_ENV) $(PNR_RUN) flow/change.tcl)
 	@cat $(CHANGE_FLOW)/change/change.rpt
 
-CHANGE_ECO_DB := $(CHANGE_FLOW)/eco/$(DESIGN).odb
+$(CHANGE_FLOW)/change/scan_chains.rpt: $(CHANGE_DB)
+
+# The timing repair on extracted wires; its database is the ECO stage's, from
+# which the ECO's build goes on as release 1.1's does.
+CHANGE_ECO_DB  := $(CHANGE_FLOW)/eco/$(DESIGN).odb
+CHANGE_ECO_NET := $(CHANGE_FLOW)/eco/$(DESIGN).v
 
 .PHONY: change-repair
 
@@ -672,6 +724,51 @@ $(CHANGE_ECO_DB): $(CHANGE_FLOW)/eco.key
 	$(call change_stage,eco,$(CHANGE_STAGE_ENV) $(PNR_RUN) flow/change_repair.tcl)
 	@cat $(CHANGE_FLOW)/eco/eco.rpt
 
+$(CHANGE_ECO_NET): $(CHANGE_ECO_DB)
+
+# The frozen check of the sign-off compares the ECO's layout with release
+# 1.1's routed database, written as DEF.
+CHANGE_START_DEF := $(CHANGE_FLOW)/start/$(DESIGN).def
+
+change-start: $(CHANGE_START_DEF)
+
+$(CHANGE_FLOW)/start.key: $(RELEASE_ECO_DB) FORCE
+	$(call stamp,$(RELEASE_ECO_DB) flow/change_start.tcl)
+
+$(CHANGE_START_DEF): $(CHANGE_FLOW)/start.key
+	$(call change_stage,start,CHANGE_START_DB=$(RELEASE_ECO_DB) FLOW_DIR=$(CHANGE_FLOW) $(PNR_RUN) flow/change_start.tcl)
+
+ifeq ($(FLOW),$(CHANGE_FLOW))
+SIGNOFF_INPUTS := $(CHANGE_START_DEF)
+endif
+
+# The ECO from a clean clone: release 1.1's database, then the ECO's stages,
+# fill, GDS and views; and its whole sign-off
+.PHONY: eco-1.2 signoff-1.2 equiv-1.2 scan-shift-1.2 bench-1.2 ci-1.2
+
+eco-1.2:
+	$(MAKE) --no-print-directory FLOW=$(RELEASE_FLOW) eco
+	$(MAKE) --no-print-directory FLOW=$(CHANGE_FLOW) gds views change-start
+
+signoff-1.2:
+	$(MAKE) --no-print-directory FLOW=$(RELEASE_FLOW) eco
+	$(MAKE) --no-print-directory FLOW=$(CHANGE_FLOW) signoff
+
+# The ECO's routed netlist against the patched RTL
+equiv-1.2: $(CHANGE_DESIGN)
+	$(MAKE) --no-print-directory FLOW=$(RELEASE_FLOW) eco
+	$(MAKE) --no-print-directory FLOW=$(CHANGE_FLOW) equiv
+
+bench-1.2: $(CHANGE_DESIGN)
+	signoff run signoff/$(DESIGN)_$(CHANGE).toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_$(CHANGE)
+
+# What CI runs of the ECO: the patched bench, the ECO's stages through routing
+# and repair, the equivalence of its netlist, its clocks, route and scan
+# checks, and the four-state check of its netlist
+ci-1.2: bench-1.2 equiv-1.2
+	$(MAKE) --no-print-directory FLOW=$(CHANGE_FLOW) check-route check-clocks scan-shift four-state-gate
+
+
 # ----------------------------------------------------------------------------
 # Model and CI
 # ----------------------------------------------------------------------------
@@ -679,7 +776,7 @@ $(CHANGE_ECO_DB): $(CHANGE_FLOW)/eco.key
 model-test:
 	cd model && python3 -m pytest -q
 
-ci: bench coverage four-state four-state-fails model-test place early eco equiv check-route check-route-fails \
+ci: bench coverage four-state four-state-fails model-test place early eco equiv check-route check-route-fails ci-1.2 \
     check-clocks check-clocks-fails scan-shift scan-shift-fails check-floorplan check-floorplan-fails cell-report mutants
 
 clean:

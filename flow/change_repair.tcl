@@ -25,6 +25,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+unset_dont_use $change_register_sizes
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

@@ -46,3 +46,10 @@ set change_tie_pitch  25.0
 
 set change_setup_margin 5
 set change_hold_margin  3
+
+# The new registers may take the larger scan flops, as some of release 1.1's
+# registers do: the low bits of the new counter drive its carry chain, whose
+# 26 levels from synthesis missed the period with the x1 flop's output
+# (-6.9 ps at SS after the repair with x1 flops alone). Only the ECO's own
+# cells are sized; every cell of the start keeps its master.
+set change_register_sizes {SDFHx2_ASAP7_75t_R SDFHx3_ASAP7_75t_R SDFHx4_ASAP7_75t_R}

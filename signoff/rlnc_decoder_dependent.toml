@@ -11,7 +11,6 @@ design  = "build/dependent/src/design.json"
 [vars]
 flow   = "build/dependent/flow"
 layout = "build/dependent/flow/final"
-start  = "build/flow/eco"
 
 [files]
 synth = "$flow/synth/rlnc_decoder.v"
@@ -82,3 +81,89 @@ reason = "four-phase request and acknowledge of the register crossing, and the c
 scheme = "qualified"
 from   = ["u_reg_cdc.hold_write", "u_reg_cdc.hold_address", "u_reg_cdc.hold_write_data", "u_reg_cdc.read_hold", "u_reg_cdc.unknown_hold"]
 reason = "held access and read data, sampled only in the cycle that follows the synchronized request or acknowledge"
+
+# ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+
+# The ECO starts from release 1.1's routed database (its ECO stage, before
+# fill), written as DEF by make change-start. Every cell of it keeps its
+# place, and its clock tree keeps its cells, places and sinks; the new
+# counter's registers are the only sinks added.
+[frozen]
+start = "$flow/start/rlnc_decoder.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "u_core_regs.counter[6][0]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][1]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][2]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][3]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][4]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][5]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][6]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][7]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][8]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][9]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][10]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][11]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][12]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][13]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][14]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][15]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][16]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][17]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][18]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][19]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][20]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][21]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][22]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][23]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][24]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][25]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][26]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][27]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][28]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][29]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][30]$_SDFFE_PP0P_",
+    "u_core_regs.counter[6][31]$_SDFFE_PP0P_",
+    "u_window.event_dependent$_SDFF_PP0_",
+]
+reason = "the 32 flops of the DEPENDENT counter and the window's dependent-drop flag are new registers, each hung on the clock leaf of its REDUNDANT twin (counter 3 and the redundant-drop flag), so they are the tree's only new sinks"
+
+# ----------------------------------------------------------------------------
+# ECO targets
+# ----------------------------------------------------------------------------
+
+# The ECO's targets against release 1.1 (run signoff_fifth), as the design
+# specification derives them in its section on the ECO.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 500
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1000
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0116
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0028
+
+[[goal]]
+figure = "ir_drop_pct"
+max    = 0.73
+
+[[goal]]
+figure = "power_mw"
+max    = 118.9
