@@ -15,6 +15,7 @@ CHANGE       := dependent
 CHANGE_DIR   := build/$(CHANGE)
 CHANGE_FLOW  := $(CHANGE_DIR)/flow
 CHANGE_SRC   := $(CHANGE_DIR)/src
+CHANGE_START_DEF := $(CHANGE_FLOW)/start/$(DESIGN).def
 
 ifeq ($(FLOW),$(CHANGE_FLOW))
 CONFIG      := signoff/$(DESIGN)_$(CHANGE).toml
@@ -473,6 +474,7 @@ SIGNOFF_FLAGS ?=
 # The ECO keeps release 1.1's placement, so the floorplan and cell checks of
 # the placed design are release 1.1's; it is checked on its netlist instead.
 ifeq ($(FLOW),$(CHANGE_FLOW))
+SIGNOFF_INPUTS := $(CHANGE_START_DEF)
 SIGNOFF_OUT    ?= build/signoff/$(DESIGN)_$(CHANGE)
 SIGNOFF_CHECKS := scan-shift scan-shift-fails check-route check-clocks check-clocks-fails \
                   four-state-gate four-state-gate-fails views-fails
@@ -728,8 +730,6 @@ $(CHANGE_ECO_NET): $(CHANGE_ECO_DB)
 
 # The frozen check of the sign-off compares the ECO's layout with release
 # 1.1's routed database, written as DEF.
-CHANGE_START_DEF := $(CHANGE_FLOW)/start/$(DESIGN).def
-
 change-start: $(CHANGE_START_DEF)
 
 $(CHANGE_FLOW)/start.key: $(RELEASE_ECO_DB) FORCE
@@ -737,10 +737,6 @@ $(CHANGE_FLOW)/start.key: $(RELEASE_ECO_DB) FORCE
 
 $(CHANGE_START_DEF): $(CHANGE_FLOW)/start.key
 	$(call change_stage,start,CHANGE_START_DB=$(RELEASE_ECO_DB) FLOW_DIR=$(CHANGE_FLOW) $(PNR_RUN) flow/change_start.tcl)
-
-ifeq ($(FLOW),$(CHANGE_FLOW))
-SIGNOFF_INPUTS := $(CHANGE_START_DEF)
-endif
 
 # The ECO from a clean clone: release 1.1's database, then the ECO's stages,
 # fill, GDS and views; and its whole sign-off

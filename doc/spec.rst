@@ -327,7 +327,8 @@ The rules leave some points open, and these are settled as follows.
   remains.
 * A vector with no nonzero coefficient is redundant.
 * A packet counts once. A stale or redundant packet counts at its header
-  and not again at a bad tlast. A dependent packet counts as redundant. A
+  and not again at a bad tlast. A dependent packet counts as redundant in
+  release 1.1 and as dependent in release 1.2 (section 11). A
   packet cut before its beat 4 counts nowhere. A packet dropped for a
   changed epoch counts nowhere.
 
@@ -944,3 +945,113 @@ rlnc_sync                 clk, reset, data_in, data_out; two flops
 rlnc_reset_sync           clk, reset_in_n, reset_out; reset_out high while reset_in_n
                           is low and for two cycles after it rises
 ========================= ==================================================================
+
+11. Release 1.2 ECO
+===================
+
+Release 1.2 splits the DEPENDENT counter (0x0D) from REDUNDANT (0x0A), as
+the register map of the interface document gives. A packet whose vector
+reduces to zero counts in DEPENDENT only, and a packet whose support lies
+within resolved columns, or that arrives with all 64 columns pivoted,
+counts in REDUNDANT only. The change is made as a functional ECO on release
+1.1's routed database, so that the layout of every other register and path
+stays as it was signed off.
+
+11.1 Netlist and layout change
+------------------------------
+
+The window control drives a new flag, ``event_dependent``, from the
+eliminator's zero residual, where release 1.1 set ``event_redundant``, and
+the core registers gain a seventh 32-bit counter at 0x0D. The patched RTL is
+synthesized as release 1.1 was. Only the fan-in cones of the changed and new
+registers (the two event flags, the new counter, and the ring node's read
+hold and unknown-address flag) are taken from that netlist. A gate of the
+new netlist whose function equals a net of the routed netlist under random
+patterns is taken from the routed netlist instead of being copied. Gates
+that fed only the old cones are disconnected and kept in place as spare
+cells with their inputs tied low, so that no cell of release 1.1 is removed.
+
+The new cells are placed beside the cells that they connect, next to the
+other counters in the south band, with every cell of release 1.1 locked.
+Each new flop is a scan flop on the clock leaf and scan enable of its
+REDUNDANT twin (``counter[3][i]``, and ``event_redundant`` for the flag), and
+follows it in its scan chain. A release 1.1 net with less than 100 ps of
+setup slack reaches the new loads through a buffer of its own. Only the nets
+whose pins changed are routed again. The repair on extracted wires may size
+and buffer the ECO's cells alone, and may give the new flops the x2 to x4
+scan flops.
+
+11.2 Targets
+------------
+
+The ECO's targets hold release 1.1's figures (run signoff_fifth) within
+tolerances that the change can justify. The new logic is a 32-bit counter,
+a flag and the read path of one register, about 300 cells with their
+isolation buffers, so 500 added cells leave room for the repair. The nets
+of the copied cones, the isolated nets and the spares' inputs come to about
+700. Setup may lose up to 25 ps of release 1.1's margin, because the new
+counter's carry chain is a path of its own and a new flop loads each
+isolated net by one pin. Hold may lose up to 5 ps, since the new flops sit
+on leaves whose loads grow by up to 17 pins. Power, IR drop and the SLVT
+share grow with the added cells, by far less than their tolerances.
+
+The following table gives the targets. The sign-off configuration of release
+1.2 holds each as a goal, the SLVT share excepted, which the cell report
+checks.
+
+=============================== ======================= =====================
+Figure                          Release 1.1             Release 1.2 target
+=============================== ======================= =====================
+Cells added                     --                      at most 500
+Cells moved or removed          --                      none
+Nets rerouted                   --                      at most 1,000
+Setup slack at SS               +36.6 ps                at least +11.6 ps
+Hold slack at FF                +7.8 ps                 at least +2.8 ps
+Power (workload)                117.70 mW               at most 118.9 mW
+Static IR drop, worst rail      0.68%                   at most 0.73%
+SLVT share                      4.2%                    at most 4.7%
+=============================== ======================= =====================
+
+The clock targets of section 7.1 hold unchanged. The 16 scan chains of
+release 1.1 hold 883 or 884 flops. Each new flop follows its twin in the
+twin's chain, so the chains that hold the REDUNDANT counter grow: chain 7 to
+905 flops (21 new) and chain 8 to 896 (12 new), while the other 14 keep
+their length. The chains then differ by up to 22 flops. The chains are
+ordered by clock leaf, and moving new flops into other chains would run
+their scan wires across the die to save 21 shift cycles a pattern, 2.4% of
+the shift time.
+
+11.3 Verification
+-----------------
+
+The bench of release 1.2 is the patched bench. It checks both counters
+from the interface document: a dependent packet and a redundant packet in
+one stream, each moving its own counter by one and the other not, both under
+repair traffic, a read of 0x0D during core reset (zero, with status bit 0),
+the clear at core reset and the first read after reset ends. The four-state
+check runs on the ECO's routed netlist. equiv compares the ECO's routed
+netlist with the patched RTL's synthesis netlist.
+
+11.4 Surviving mutants
+----------------------
+
+Runs signoff_fourth and signoff_fifth left three survivors of the mutant
+check. Survivor 90 (the sweep's start condition inverted in
+``sweep_behind_packet``) is killed by the protocol run's case "sweep behind
+a packet, last beat N cycles late", whose bound follows from the window
+protocol: a source resolved by a sweep that waited behind a packet is
+released at most 73 cycles after that packet's last beat, of which up to 7
+are the wait for the pass phase.
+
+Survivors 21 and 25 cannot be told apart from the design at its ports and
+registers, and stay listed as survivors.
+
+* Survivor 21 holds the row memory's high macro enabled while the core is
+  in reset. The macro's enable matters during reset only at the first reset
+  edge, and a read or write that it lets through in reset is never seen:
+  after a core reset no column is pivoted, and rows are read only at pivoted
+  columns, each of which is written before it is read.
+* Survivor 25 starts the engine's ``factor_space`` flag at 1 instead of 0.
+  The flag is read only when an engine item starts, which cannot happen in
+  reset or in the first cycle after it, and is written before any item can
+  start.

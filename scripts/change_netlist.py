@@ -281,9 +281,48 @@ while stack:
         continue
     value = layout_values[net]
     if value not in (0, mask) and not master.startswith(("BUF", "INV", "HB")):
-        candidates.setdefault(value, (name, pin))
+        candidates.setdefault(value, (name, pin, net))
     stack.extend(input_net for input_pin, input_net in pins.items() if input_pin not in outputs[master])
 reused = {}
+
+# Random patterns rarely set a decode of one address, so a net of the new
+# read path that differs from a layout net only at address 0x0D can match
+# it. A match is taken only where both nets read the same registers, macros
+# and ports.
+new_support = {}
+layout_support = {}
+
+
+def support(cells, driver, net, memo):
+    stack = [net]
+    while stack:
+        top = stack[-1]
+        if top in memo:
+            stack.pop()
+            continue
+        source = driver.get(top)
+        if source is None:
+            memo[top] = frozenset()
+            stack.pop()
+            continue
+        if source[0] == "port":
+            memo[top] = frozenset([f"port {source[1]}"])
+            stack.pop()
+            continue
+        _, name, pin = source
+        master, pins = cells[name]
+        if is_register(master) or master.startswith(("fakeram", "ICG")):
+            memo[top] = frozenset([f"pin {name} {pin}"])
+            stack.pop()
+            continue
+        inputs = [input_net for input_pin, input_net in pins.items() if input_pin not in outputs[master]]
+        missing = [input_net for input_net in inputs if input_net not in memo]
+        if missing:
+            stack.extend(missing)
+            continue
+        memo[top] = frozenset().union(*(memo[input_net] for input_net in inputs))
+        stack.pop()
+    return memo[net]
 
 # ----------------------------------------------------------------------------
 # Cones
@@ -306,8 +345,10 @@ def net_key(net):
     _, name, pin = source
     if is_source(name):
         return f"pin {name} {pin}"
-    if new_values[net] in candidates:
-        reused[net] = candidates[new_values[net]]
+    candidate = candidates.get(new_values[net])
+    if candidate and support(new_cells, new_driver, net, new_support) == \
+            support(layout_cells, layout_driver, candidate[2], layout_support):
+        reused[net] = candidate[:2]
         return "pin {} {}".format(*reused[net])
     if name not in copied:
         copied[name] = f"{args.prefix}{len(copied)}"
