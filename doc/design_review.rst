@@ -136,3 +136,59 @@ its name. Model tests are in ``model/test_model.py``.
     report's SRAM lead
 20  runs signoff_fourth and signoff_fifth, slack at SS of the ingress and m_axis_tready port paths
 === ====================================================================================================
+
+5. Release 1.2 Review
+=====================
+
+The DEPENDENT counter of release 1.2 was reviewed against the requirements,
+the interface document and the design specification, section 11, by
+working the cases below through the patched RTL, with short simulations of
+the patched bench. The review found no counting fault. Its findings on the
+documents and the bench are listed below with their covering test, or as
+open where the patched bench has none.
+
+=== ======== ======================================================= =====================================================
+#   Severity Case and finding                                        Fix, covering test or run
+=== ======== ======================================================= =====================================================
+21  low      A dependent packet and a redundant packet commit back   Each counter has its own incrementer, and the two
+             to back. Each counter must move by one.                 pulses come from one state machine. Covered for
+                                                                     dependent then redundant by run redundancy, case
+                                                                     "repair stream with a dependent and a redundant
+                                                                     packet every block". Redundant then dependent
+                                                                     back to back has no covering test (open).
+22  medium   A flush between the header and the commit of a          Interface section 3.2 now says that such a packet
+             dependent packet. The documents did not say how a       counts nowhere with a good tlast, as length with a
+             bad tlast after the flush counts.                       bad one, and that a redundant packet keeps its
+                                                                     header's count. A flushed dependent packet, an
+                                                                     idle-limit flush in a packet and a flush followed
+                                                                     by a bad tlast have no covering test (open).
+23  medium   A ring read of 0x0D issued in core reset and answered   Interface section 4 now gives the window: status
+             across its release. Status bit 0 stays set for up to    bit 0 for up to three ring cycles after core_rst_n
+             three ring cycles after core_rst_n rises; the data is   rises, data zero. Run resets, case "DEPENDENT count
+             zero either way.                                        across a core reset", reads in reset and after
+                                                                     the release, but no test reads across the release
+                                                                     edge (open).
+24  low      The window's signal table in the specification did not  Section 10.2 lists the dependent pulse.
+             list event_dependent.
+25  low      Run ready checks REDUNDANT plus DEPENDENT against the   Open: the run's sum cannot tell the two counters
+             extra packets, not each counter.                        apart; runs redundancy and registers check each.
+26  low      The ring unit bench's DEPENDENT checks, with pulses in  Open: the unit bench is not in the bench list that
+             the same and in adjacent cycles, run in no make target  the sign-off runs.
+             or sign-off bench.
+=== ======== ======================================================= =====================================================
+
+6. Surviving Mutants of Release 1.1
+===================================
+
+Runs signoff_fourth and signoff_fifth left three survivors of the mutant
+check, listed below with their state.
+
+=== ================================================== ===============================================================
+#   Mutant                                             Covering test or argument
+=== ================================================== ===============================================================
+90  sweep_start inverted in the condition of           Killed by run protocol, case "sweep behind a packet, last beat
+    u_window.sweep_behind_packet                       N cycles late" (release 1.1 bench and the patched bench)
+21  ~reset stuck at 1 in u_row_memory.u_sram_high.    Survivor. No test at the ports and registers can tell it apart,
+    enable                                             as the design specification argues in section 11.4.
+25  reset value of u_engine.factor_space stuck at 1    Survivor, argued in the design specification, section 11.4.
+=== ================================================== ===============================================================

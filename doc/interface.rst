@@ -130,8 +130,10 @@ A vector with no nonzero coefficient has empty support, so it is redundant.
 Stale and redundant packets are dropped at their header and do not count
 again at a bad tlast. The dependent and epoch checks are made at the
 packet's commit, which needs a good ``s_axis_tlast``, so a packet of wrong
-length that passed its header counts as length. A packet that ends before
-beat 4 has no effect and counts nowhere.
+length that passed its header counts as length. A packet that a flush drops
+after its header counts nowhere if its ``s_axis_tlast`` is good and as
+length if it is not, and a redundant packet keeps the count of its header.
+A packet that ends before beat 4 has no effect and counts nowhere.
 
 A dependent packet points to coding loss at the encoder, and a redundant one
 to repair sent beyond need. Release 1.1 counts both in REDUNDANT. Release 1.2
@@ -175,7 +177,10 @@ Flit    Bits         Response
 
 A core register accessed while the core domain is in reset reads zero with
 status bit 0 set, and a write to it is ignored. Ring-domain registers
-answer at any time.
+answer at any time. The ring side learns that the core has left reset
+through a two-flop synchronizer, so status bit 0 stays set for up to three
+ring cycles after ``core_rst_n`` rises. A core counter reads
+zero either way, since the reset cleared it.
 
 5. Registers
 ============

@@ -800,7 +800,7 @@ egress_held               in    1       the egress's held, a cycle late
 idle_limit                in    32      from the core registers
 flush_request             in    1       pulse from the core registers
 event_*                   out   1 each  counter pulses: commit, length, stale, redundant,
-                                        release, lost
+                                        release, lost, and dependent in release 1.2
 window_empty              out   1
 flush_busy                out   1
 window_base               out   16      B
