@@ -986,14 +986,17 @@ scan flops.
 
 The ECO's targets hold release 1.1's figures (run signoff_fifth) within
 tolerances that the change can justify. The new logic is a 32-bit counter,
-a flag and the read path of one register, about 300 cells with their
-isolation buffers, so 500 added cells leave room for the repair. The nets
-of the copied cones, the isolated nets and the spares' inputs come to about
-700. Setup may lose up to 25 ps of release 1.1's margin, because the new
-counter's carry chain is a path of its own and a new flop loads each
-isolated net by one pin. Hold may lose up to 5 ps, since the new flops sit
-on leaves whose loads grow by up to 17 pins. Power, IR drop and the SLVT
-share grow with the added cells, by far less than their tolerances.
+a flag and the read path of one register. With the netlist patch that
+reused a layout gate wherever its signature matched, this came to about 340
+cells and 700 rerouted nets, from which the targets of 500 added cells and
+1,000 rerouted nets were set. Setup may lose up to 25 ps of release 1.1's
+margin, because the new counter's carry chain is a path of its own and a
+new flop loads each isolated net by one pin. Hold may lose up to 5 ps,
+since the new flops sit on leaves whose loads grow by up to 17 pins. Power,
+IR drop and the SLVT share grow with the added cells, by far less than
+their tolerances. The patch now reuses a layout gate only where both nets
+read the same registers and ports, and copies the read path of 0x0D in
+full, so run signoff_eco_first added 471 cells and rerouted 1,002 nets.
 
 The following table gives the targets. The sign-off configuration of release
 1.2 holds each as a goal, the SLVT share excepted, which the cell report
