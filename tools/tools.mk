@@ -35,6 +35,9 @@ SIM_RUN         = $(SIM) sim
 # bench's, and an $error ends the run with exit 1.
 FOUR_STATE_RUN  = $(SIM_RUN) --timescale 1ns/1ps --top four_state_tb --seed 1 --threads 1
 
+# Unit benches, one top a run; the top's name follows
+UNIT_RUN        = $(SIM_RUN) --timescale 1ns/1ps --seed 1 --threads 1 --top
+
 # ----------------------------------------------------------------------------
 # Equivalence (eqcheck)
 # ----------------------------------------------------------------------------
