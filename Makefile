@@ -761,9 +761,41 @@ bench-1.2: $(CHANGE_DESIGN)
 # What CI runs of the ECO: the patched bench, the ECO's stages through routing
 # and repair, the equivalence of its netlist, its clocks, route and scan
 # checks, and the four-state check of its netlist
-ci-1.2: bench-1.2 equiv-1.2
+ci-1.2: bench-1.2 units-1.2 equiv-1.2
 	$(MAKE) --no-print-directory FLOW=$(CHANGE_FLOW) check-route check-clocks scan-shift four-state-gate
 
+
+# ----------------------------------------------------------------------------
+# Unit benches
+# ----------------------------------------------------------------------------
+
+# Each unit bench runs on the RTL of its release and passes only where it
+# ends with BENCH PASS and a zero exit status.
+UNIT_BENCHES := egress eliminator engine ingress ring smoke
+UNIT_MODELS  := models/fakeram_256x128.sv models/fakeram7_64x256.sv models/ICGx1_ASAP7_75t_R.sv
+
+define unit_benches
+	@mkdir -p $(3)
+	@status=0; \
+	for unit in $(UNIT_BENCHES); do \
+	    log=$(3)/$$unit.log; \
+	    if $(UNIT_RUN) rlnc_$${unit}_tb $(UNIT_MODELS) $$(python3 scripts/design_files.py $(2)) \
+	           $(1)/tb/unit/rlnc_$${unit}_tb.sv > $$log 2>&1 && grep -q "^BENCH PASS" $$log; then \
+	        echo "PASS  unit bench $$unit"; \
+	    else \
+	        echo "FAIL  unit bench $$unit, see $$log"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: units units-1.2
+
+units:
+	$(call unit_benches,.,design.json,build/units)
+
+units-1.2: $(CHANGE_DESIGN)
+	$(call unit_benches,$(CHANGE_SRC),$(CHANGE_DESIGN),build/units_$(CHANGE))
 
 # ----------------------------------------------------------------------------
 # Model and CI
@@ -772,7 +804,7 @@ ci-1.2: bench-1.2 equiv-1.2
 model-test:
 	cd model && python3 -m pytest -q
 
-ci: bench coverage four-state four-state-fails model-test place early eco equiv check-route check-route-fails ci-1.2 \
+ci: bench units coverage four-state four-state-fails model-test place early eco equiv check-route check-route-fails ci-1.2 \
     check-clocks check-clocks-fails scan-shift scan-shift-fails check-floorplan check-floorplan-fails cell-report mutants
 
 clean:

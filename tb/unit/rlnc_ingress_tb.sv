@@ -25,14 +25,12 @@ module rlnc_ingress_tb;
   logic                       s_axis_tvalid;
   logic                       s_axis_tlast;
   logic                       s_axis_tready;
+  logic                       idle;
   logic                       header_valid;
   logic                       header_take;
   logic [SEQ_BITS-1:0]        header_window_start;
-  logic [SEQ_BITS-1:0]        header_packet_seq;
   logic [VECTOR_BITS-1:0]     header_vector;
   logic [COLUMNS-1:0]         header_support;
-  logic                       header_unit;
-  logic [COLUMN_BITS-1:0]     header_unit_column;
   logic                       end_valid;
   logic                       end_take;
   logic                       end_good;
@@ -55,14 +53,12 @@ module rlnc_ingress_tb;
     .s_axis_tvalid       (s_axis_tvalid),
     .s_axis_tlast        (s_axis_tlast),
     .s_axis_tready       (s_axis_tready),
+    .idle                (idle),
     .header_valid        (header_valid),
     .header_take         (header_take),
     .header_window_start (header_window_start),
-    .header_packet_seq   (header_packet_seq),
     .header_vector       (header_vector),
     .header_support      (header_support),
-    .header_unit         (header_unit),
-    .header_unit_column  (header_unit_column),
     .end_valid           (end_valid),
     .end_take            (end_take),
     .end_good            (end_good),
@@ -260,35 +256,18 @@ module rlnc_ingress_tb;
   task automatic check_header(input int p);
     logic [511:0] expected;
     logic [63:0]  support;
-    int           count;
-    int           column;
-    bit           only_ones;
-    count = 0;
-    column = 0;
-    only_ones = 1'b1;
     for (int c = 0; c < 64; c++) begin
       expected[8*c +: 8] = coefficients[p][8*((c - window_start[p]) & 63) +: 8];
       support[c] = (expected[8*c +: 8] != 0);
-      if (support[c]) begin
-        count++;
-        column = c;
-        only_ones = only_ones && (expected[8*c +: 8] == 1);
-      end
     end
-    if (header_window_start != window_start[p] || header_packet_seq != packet_seq[p]) begin
-      fail($sformatf("packet %0d header fields %h %h", p, header_window_start, header_packet_seq));
+    if (header_window_start != window_start[p]) begin
+      fail($sformatf("packet %0d window start %h", p, header_window_start));
     end
     if (header_vector != expected) begin
       fail($sformatf("packet %0d rotated vector wrong (W %0d)", p, window_start[p]));
     end
     if (header_support != support) begin
       fail($sformatf("packet %0d support wrong", p));
-    end
-    if (header_unit != ((count == 1) && only_ones)) begin
-      fail($sformatf("packet %0d unit flag %0d", p, header_unit));
-    end
-    if (header_unit && (header_unit_column != 6'(column))) begin
-      fail($sformatf("packet %0d unit column %0d, expected %0d", p, header_unit_column, column));
     end
   endtask
 
