@@ -52,19 +52,53 @@ foreach inst [$block getInsts] {
 }
 close $names_file
 
-# Slack at the start, for the isolation of tight nets below
+set patch_lines {}
+set patch_file [open $change_patch]
+foreach line [split [read $patch_file] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    lappend patch_lines $line
+}
+close $patch_file
+
+# The layout keeps the brackets of an escaped Verilog name as \[ and \].
+proc layout_name {name} {
+    string map {[ \\[ ] \\]} [string map {\\ {}} $name]
+}
+
+# Slack at the start of each frozen pin that the patch reads, for the
+# isolation of tight nets below. It is taken before the first edit, since the
+# timer follows the edits and would see paths through new cells that are not
+# placed yet.
+proc start_slack {name pin} {
+    global start_slacks
+    if {![dict exists $start_slacks $name/$pin]} {
+        dict set start_slacks $name/$pin [get_property [sta::find_pin $name/$pin] slack_max]
+    }
+}
+
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set start_slacks {}
+foreach line $patch_lines {
+    if {[lindex $line 0] ni {load endpoint} || [lindex $line 3] ne "pin"} continue
+    lassign [lrange $line 4 5] name pin
+    set inst [$block findInst [layout_name $name]]
+    if {$inst eq "NULL"} continue
+    start_slack [$inst getName] $pin
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]} {
+            start_slack [$load getName] Y
+        }
+    }
+}
 
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Patch
 # ----------------------------------------------------------------------------
-
-# The layout keeps the brackets of an escaped Verilog name as \[ and \].
-proc layout_name {name} {
-    string map {[ \\[ ] \\]} [string map {\\ {}} $name]
-}
 
 proc find_inst {name} {
     global block
@@ -84,14 +118,6 @@ proc output_net {inst pin} {
     }
     return $net
 }
-
-set patch_lines {}
-set patch_file [open $change_patch]
-foreach line [split [read $patch_file] \n] {
-    if {$line eq "" || [string match #* $line]} continue
-    lappend patch_lines $line
-}
-close $patch_file
 
 # New registers are scan flops from the start, with the twin of the cell
 # that synthesis chose.
@@ -123,14 +149,16 @@ foreach line $patch_lines {
 # A frozen net with little setup slack gives the new loads a buffer of their
 # own beside its driver, so that its own paths see one more pin and no more.
 set isolated {}
+set isolation_slacks {}
 set isolation_index 0
 proc source_net {inst pin} {
-    global block db isolated isolation_index start_insts change_prefix change_isolation_slack change_isolation_buffer
+    global block db isolated isolation_slacks start_slacks isolation_index start_insts change_prefix change_isolation_slack change_isolation_buffer
     set net [output_net $inst $pin]
     set name [$inst getName]
     if {![dict exists $start_insts $name]} { return $net }
     if {[dict exists $isolated $name/$pin]} { return [dict get $isolated $name/$pin] }
-    set slack [get_property [sta::find_pin $name/$pin] slack_max]
+    if {![dict exists $start_slacks $name/$pin]} { error "change: no start slack of $name/$pin" }
+    set slack [dict get $start_slacks $name/$pin]
     if {$slack eq "" || $slack >= $change_isolation_slack} { return $net }
     # A buffer of the start on that net whose own output has the slack serves;
     # otherwise a new one is placed beside the driver.
@@ -140,7 +168,7 @@ proc source_net {inst pin} {
         set load [$iterm getInst]
         if {![$iterm isInputSignal] || ![string match BUF* [[$load getMaster] getName]]} continue
         if {![dict exists $start_insts [$load getName]]} continue
-        set load_slack [get_property [sta::find_pin [$load getName]/Y] slack_max]
+        set load_slack [dict get $start_slacks [$load getName]/Y]
         if {$load_slack ne "" && $load_slack >= $best} {
             set best $load_slack
             set buffered [[$load findITerm Y] getNet]
@@ -158,6 +186,7 @@ proc source_net {inst pin} {
         $buffer setPlacementStatus PLACED
     }
     dict set isolated $name/$pin $buffered
+    dict set isolation_slacks $name/$pin $slack
     return $buffered
 }
 
@@ -217,6 +246,11 @@ foreach buffered [lsort -unique [dict values $isolated]] {
         }
     }
 }
+set isolation_file [open $out_dir/isolated_nets.txt w]
+dict for {pin slack} $isolation_slacks {
+    puts $isolation_file [format "%-60s %8.1f %s" $pin $slack [[dict get $isolated $pin] getName]]
+}
+close $isolation_file
 puts "change: [llength $new_registers] registers and [llength $new_cells] gates added,\
       [llength $changed_registers] registers given new fan-in cones, [dict size $isolated] nets isolated, $isolation_buffers by new buffers"
 
