@@ -12,7 +12,38 @@ diff -ruN a/tb/rlnc_tb_pkg.sv b/tb/rlnc_tb_pkg.sv
 diff -ruN a/tb/tb_rlnc_decoder.sv b/tb/tb_rlnc_decoder.sv
 --- a/tb/tb_rlnc_decoder.sv
 +++ b/tb/tb_rlnc_decoder.sv
-@@ -324,6 +324,16 @@
+@@ -293,6 +293,30 @@
+     send_beats(beats);
+   endtask
+ 
++  // Coded packet with tlast on beat last_index, sent in the background. The task
++  // returns while its last beat is held back for hold_cycles, and background_done
++  // rises once that beat has gone in.
++  task automatic start_held_coded(input logic [15:0] window_start, input vector_t coefficients,
++                                  input int last_index, input int hold_cycles);
++    beat_t beats[$];
++    packet_number++;
++    packet_builder::coded_beats(window_start, packet_number | 16'h8000, coefficients, salt, beats);
++    while (beats.size() > last_index + 1) begin
++      void'(beats.pop_back());
++    end
++    beats[last_index][128] = 1'b1;
++    u_ingress.last_beat_delay = hold_cycles;
++    background_done = 0;
++    fork
++      begin
++        send_beats(beats);
++        u_ingress.last_beat_delay = 0;
++        background_done = 1;
++      end
++    join_none
++    wait (u_ingress.packet_beat == last_index);
++  endtask
++
+   // Window start of a stream whose windows end at the newest source
+   function automatic logic [15:0] trailing_window(input logic [15:0] first, input logic [15:0] sequence_number);
+     logic [15:0] offset;
+@@ -324,6 +348,16 @@
      return vector;
    endfunction
  
@@ -29,7 +60,7 @@ diff -ruN a/tb/tb_rlnc_decoder.sv b/tb/tb_rlnc_decoder.sv
    // Rank of the repairs restricted to the erased sources
    function automatic int erased_rank(input vector_t repairs [8], input int repair_count,
                                      input logic [15:0] window_start, input logic [15:0] erased [8],
-@@ -566,11 +576,14 @@
+@@ -566,15 +600,19 @@
  
    task automatic test_redundancy();
      localparam int STREAM = 200;
@@ -44,7 +75,12 @@ diff -ruN a/tb/tb_rlnc_decoder.sv b/tb/tb_rlnc_decoder.sv
      int unsigned pairs;
      int unsigned pair_cycles;
      int unsigned latency;
-@@ -595,6 +608,7 @@
+     int unsigned latency_longest;
++    int unsigned packets_before;
+     bit          after_repair [$];
+ 
+     // The second repair reduces to a multiple of source 20 through the open row of 10.
+@@ -595,6 +633,7 @@
      end_case();
      check_register(REG_COMMITTED, 32'd64, "COMMITTED");
      check_register(REG_REDUNDANT, 32'd0, "REDUNDANT");
@@ -52,7 +88,7 @@ diff -ruN a/tb/tb_rlnc_decoder.sv b/tb/tb_rlnc_decoder.sv
  
      begin_case("systematic stream with a redundant repair every 16 sources", 16'h0302);
      first = 16'd5000;
-@@ -635,6 +649,94 @@
+@@ -635,6 +674,150 @@
      end
      check_register(REG_COMMITTED, 32'(STREAM), "COMMITTED");
      check_register(REG_REDUNDANT, 32'(STREAM / 16), "REDUNDANT");
@@ -144,10 +180,117 @@ diff -ruN a/tb/tb_rlnc_decoder.sv b/tb/tb_rlnc_decoder.sv
 +    check_register(REG_LOST, 32'd0, "LOST");
 +    check_register(REG_REDUNDANT, 32'(BLOCKS), "REDUNDANT");
 +    check_register(REG_DEPENDENT, 32'(BLOCKS), "DEPENDENT");
++
++    // Sources 805 and 812 are lost, so after the first repair the row of 805 stays
++    // open on 812 and every multiple of that repair is dependent. Redundant packets
++    // go in straight ahead of dependent ones, with no idle cycle between. The
++    // second dependent packet holds its last beat, so that the counts read in its
++    // tlast wait show which counter took the redundant drop.
++    begin_case("redundant packets straight before dependent packets", 16'h0305);
++    erased[0] = 16'd805;
++    erased[1] = 16'd812;
++    u_egress.expect_range(16'd800, 64, salt);
++    send_sources(16'd800, 16'd863, 16'd800, erased, 2);
++    repairs[0] = dense_vector(16'd800, 16'd800, 16'd863);
++    repairs[1] = dense_vector(16'd800, 16'd806, 16'd863);
++    send_coded(16'd800, repairs[0]);
++    wait_cycles(200);
++    check_register(REG_REDUNDANT, 32'd0, "REDUNDANT after the first repair");
++    check_register(REG_DEPENDENT, 32'd0, "DEPENDENT after the first repair");
++
++    // copy of a delivered source, repair of delivered sources, multiple of the first repair
++    send_systematic(16'd820, 16'd800);
++    send_coded(16'd800, dense_vector(16'd800, 16'd830, 16'd840));
++    send_coded(16'd800, vector_combine(random_nonzero(), repairs[0], 8'h00, repairs[0]));
++    wait_cycles(200);
++    check_register(REG_REDUNDANT, 32'd2, "REDUNDANT after two redundant packets and a dependent one");
++    check_register(REG_DEPENDENT, 32'd1, "DEPENDENT after two redundant packets and a dependent one");
++
++    // copy of a delivered source, then a multiple of the first repair with its last beat held
++    packets_before  = u_ingress.packets_sent;
++    background_done = 0;
++    fork
++      begin
++        send_systematic(16'd850, 16'd800);
++        u_ingress.last_beat_delay = 1000;
++        send_coded(16'd800, vector_combine(random_nonzero(), repairs[0], 8'h00, repairs[0]));
++        u_ingress.last_beat_delay = 0;
++        background_done = 1;
++      end
++    join_none
++    wait (u_ingress.packets_sent == packets_before + 1 && u_ingress.packet_beat == 68);
++    check_register(REG_REDUNDANT, 32'd3, "REDUNDANT in the tlast wait of the dependent packet");
++    check_register(REG_DEPENDENT, 32'd1, "DEPENDENT in the tlast wait of the dependent packet");
++    if (background_done) begin
++      fail("the last beat of the dependent packet went in before its counts were read");
++    end
++    wait (background_done);
++    wait_cycles(200);
++    check_register(REG_REDUNDANT, 32'd3, "REDUNDANT after the held dependent packet");
++    check_register(REG_DEPENDENT, 32'd2, "DEPENDENT after the held dependent packet");
++
++    send_coded(16'd800, repairs[1]);
++    end_case();
++    check_register(REG_COMMITTED, 32'd64, "COMMITTED");
++    check_register(REG_RELEASED, 32'd64, "RELEASED");
++    check_register(REG_LOST, 32'd0, "LOST");
++    check_register(REG_REDUNDANT, 32'd3, "REDUNDANT");
++    check_register(REG_DEPENDENT, 32'd2, "DEPENDENT");
    endtask
  
    // ===========================================================================
-@@ -907,6 +1009,7 @@
+@@ -647,6 +830,7 @@
+     logic [15:0] jump;
+     logic [31:0] epoch;
+     logic [31:0] previous_epoch;
++    vector_t     repair;
+ 
+     begin_case("idle limit after reset", 16'h0401);
+     check_register(REG_IDLE_LIMIT, IDLE_LIMIT_DEFAULT, "IDLE_LIMIT");
+@@ -696,6 +880,42 @@
+     wait_cycles(4000);
+     check_register(REG_EPOCH, 32'd0, "EPOCH");
+     check_register(REG_RELEASED, 32'd1, "RELEASED");
++
++    // The idle count runs while the last beat of a would-be dependent packet is
++    // held, so the idle flush comes between its header and its commit. The packet
++    // then counts nowhere with a good tlast and as length with a bad one.
++    for (int bad = 0; bad < 2; bad++) begin
++      first = 16'd600 + 16'(100 * bad);
++      begin_case(bad == 0 ? "idle flush in the tlast wait of a dependent packet"
++                          : "idle flush in the tlast wait of a dependent packet, bad tlast",
++                 16'h0404 + 16'(bad), 32'd500);
++      u_egress.expect_source(first, salt);
++      u_egress.expect_source(first + 16'd3, salt);
++      send_systematic(first, first);
++      repair = vector_set('0, first, first + 16'd1, random_nonzero());
++      repair = vector_set(repair, first, first + 16'd2, random_nonzero());
++      send_coded(first, repair);
++      send_systematic(first + 16'd3, first);
++      start_held_coded(first, vector_combine(random_nonzero(), repair, 8'h00, repair), bad == 0 ? 68 : 40, 1500);
++
++      // past the idle limit
++      wait_cycles(700);
++      read_register(REG_EPOCH, epoch);
++      if (epoch == 0) begin
++        fail("no idle flush while the last beat was held");
++      end
++      if (background_done) begin
++        fail("the last beat went in before the idle flush was seen");
++      end
++      wait (background_done);
++      end_case();
++      check_register(REG_COMMITTED, 32'd3, "COMMITTED");
++      check_register(REG_DROPPED, 32'(bad), "DROPPED");
++      check_register(REG_REDUNDANT, 32'd0, "REDUNDANT");
++      check_register(REG_DEPENDENT, 32'd0, "DEPENDENT");
++      check_register(REG_RELEASED, 32'd2, "RELEASED");
++      check_register(REG_LOST, 32'd2, "LOST");
++    end
+   endtask
+ 
+   // ===========================================================================
+@@ -907,6 +1127,7 @@
      end_case();
      check_register(REG_COMMITTED, 32'd200, "COMMITTED");
      check_register(REG_REDUNDANT, 32'd12, "REDUNDANT");
@@ -155,7 +298,7 @@ diff -ruN a/tb/tb_rlnc_decoder.sv b/tb/tb_rlnc_decoder.sv
      check_register(REG_LOST, 32'd63, "LOST");
  
      begin_case("pivot during sweep", 16'h0B09);
-@@ -974,6 +1077,7 @@
+@@ -974,6 +1195,7 @@
      send_systematic(16'd10000, 16'd10000);
      end_case();
      check_register(REG_REDUNDANT, 32'd0, "REDUNDANT");
@@ -163,7 +306,7 @@ diff -ruN a/tb/tb_rlnc_decoder.sv b/tb/tb_rlnc_decoder.sv
      check_register(REG_COMMITTED, 32'd2, "COMMITTED");
  
      begin_case("second sweep", 16'h0B0B);
-@@ -1035,6 +1139,7 @@
+@@ -1035,9 +1257,78 @@
      end_case();
      check_register(REG_COMMITTED, 32'd2, "COMMITTED");
      check_register(REG_REDUNDANT, 32'd0, "REDUNDANT");
@@ -171,7 +314,78 @@ diff -ruN a/tb/tb_rlnc_decoder.sv b/tb/tb_rlnc_decoder.sv
      check_register(REG_DROPPED, 32'd0, "DROPPED");
      check_register(REG_EPOCH, 32'd1, "EPOCH");
  
-@@ -1059,7 +1164,8 @@
++    // The row of the first missing source stays open on the second, so the multiple
++    // of the repair would be dependent. A ring flush in its tlast wait drops it at
++    // commit, where it counts nowhere with a good tlast and as length with a bad
++    // one. The flush declares both missing sources lost and releases the last.
++    for (int bad = 0; bad < 2; bad++) begin
++      logic [15:0] first;
++      first = 16'd17000 + 16'(1000 * bad);
++      begin_case(bad == 0 ? "flush in the tlast wait of a dependent packet"
++                          : "flush in the tlast wait of a dependent packet, bad tlast", 16'h0B12 + 16'(bad));
++      u_egress.expect_source(first, salt);
++      u_egress.expect_source(first + 16'd3, salt);
++      u_egress.expect_source(first + 16'd70, salt);
++      send_systematic(first, first);
++      repair = vector_set('0, first, first + 16'd1, random_nonzero());
++      repair = vector_set(repair, first, first + 16'd2, random_nonzero());
++      send_coded(first, repair);
++      send_systematic(first + 16'd3, first);
++      start_held_coded(first, vector_combine(random_nonzero(), repair, 8'h00, repair), bad == 0 ? 68 : 40, 1000);
++      ring_flush();
++      if (background_done) begin
++        fail("the flush ended after the last beat of the dependent packet");
++      end
++      wait (background_done);
++      send_systematic(first + 16'd70, first + 16'd70);
++      end_case();
++      check_register(REG_COMMITTED, 32'd4, "COMMITTED");
++      check_register(REG_DROPPED, 32'(bad), "DROPPED");
++      check_register(REG_STALE, 32'd0, "STALE");
++      check_register(REG_REDUNDANT, 32'd0, "REDUNDANT");
++      check_register(REG_DEPENDENT, 32'd0, "DEPENDENT");
++      check_register(REG_RELEASED, 32'd3, "RELEASED");
++      check_register(REG_LOST, 32'd2, "LOST");
++      check_register(REG_EPOCH, 32'd1, "EPOCH");
++    end
++
++    // A redundant packet counts at its header. A flush in its tlast wait neither
++    // takes that count back nor adds another, with a good tlast or a bad one.
++    begin_case("flush in the tlast wait of a redundant packet", 16'h0B14);
++    u_egress.expect_range(16'd19000, 4, salt);
++    u_egress.expect_range(16'd19010, 2, salt);
++    for (int i = 0; i < 4; i++) begin
++      send_systematic(16'd19000 + 16'(i), 16'd19000);
++    end
++    start_held_coded(16'd19000, dense_vector(16'd19000, 16'd19000, 16'd19003), 68, 1000);
++    ring_flush();
++    if (background_done) begin
++      fail("the flush ended after the last beat of the redundant packet");
++    end
++    wait (background_done);
++    wait_cycles(200);
++    check_register(REG_REDUNDANT, 32'd1, "REDUNDANT after a good tlast");
++    check_register(REG_DROPPED, 32'd0, "DROPPED after a good tlast");
++    send_systematic(16'd19010, 16'd19010);
++    send_systematic(16'd19011, 16'd19010);
++    start_held_coded(16'd19010, dense_vector(16'd19010, 16'd19010, 16'd19011), 40, 1000);
++    ring_flush();
++    if (background_done) begin
++      fail("the flush ended after the bad last beat of the redundant packet");
++    end
++    wait (background_done);
++    end_case();
++    check_register(REG_COMMITTED, 32'd6, "COMMITTED");
++    check_register(REG_REDUNDANT, 32'd2, "REDUNDANT");
++    check_register(REG_DROPPED, 32'd0, "DROPPED");
++    check_register(REG_DEPENDENT, 32'd0, "DEPENDENT");
++    check_register(REG_LOST, 32'd0, "LOST");
++    check_register(REG_EPOCH, 32'd2, "EPOCH");
++
+     // 15100 would take the slot of 15002 if the idle flush freed it before the held read ends.
+     begin_case("idle flush during read", 16'h0B0F, 32'd500);
+     u_egress.expect_source(16'd15002, salt);
+@@ -1059,7 +1350,8 @@
      check_register(REG_LOST, 32'd2, "LOST");
      check_register(REG_RELEASED, 32'd2, "RELEASED");
  
@@ -181,7 +395,7 @@ diff -ruN a/tb/tb_rlnc_decoder.sv b/tb/tb_rlnc_decoder.sv
      begin_case("full window at commit", 16'h0B10);
      u_egress.expect_range(16'd16000, 65, salt);
      for (int i = 1; i < 64; i++) begin
-@@ -1070,6 +1176,7 @@
+@@ -1070,6 +1362,7 @@
      send_systematic(16'd16064, 16'd16001);
      end_case();
      check_register(REG_REDUNDANT, 32'd1, "REDUNDANT");
@@ -189,35 +403,83 @@ diff -ruN a/tb/tb_rlnc_decoder.sv b/tb/tb_rlnc_decoder.sv
      check_register(REG_COMMITTED, 32'd65, "COMMITTED");
    endtask
  
-@@ -1098,6 +1205,9 @@
+@@ -1095,9 +1388,16 @@
+     logic [15:0] next;
+     logic [15:0] window_start;
+     logic [15:0] erased [8];
++    logic [15:0] repaired [$];
      vector_t     repairs [8];
++    vector_t     extra;
      int          erased_count;
      logic [15:0] candidate;
-+    int          drops;
++    logic [15:0] copy;
++    int          redundant_drops;
++    int          dependent_drops;
 +    logic [31:0] redundant;
 +    logic [31:0] dependent;
  
      begin_case("random ready and gaps, erasures with repairs", 16'h0601);
      u_ingress.gap_percent = 15;
-@@ -1107,6 +1217,7 @@
+@@ -1105,8 +1405,10 @@
+     fork
+       shape_ready();
      join_none
-     first = 16'd65400;
-     next  = first;
-+    drops = 0;
+-    first = 16'd65400;
+-    next  = first;
++    first           = 16'd65400;
++    next            = first;
++    redundant_drops = 0;
++    dependent_drops = 0;
      for (int block = 0; block < BLOCKS; block++) begin
        erased_count = $urandom_range(0, 3);
        for (int i = 0; i < erased_count; i++) begin
-@@ -1124,15 +1235,21 @@
+@@ -1114,25 +1416,56 @@
+           candidate = next + 16'($urandom_range(0, 14));
+         end while (is_erased(candidate, erased, i));
+         erased[i] = candidate;
++        repaired.push_back(candidate);
+       end
+       u_egress.expect_range(next, 16, salt);
+       send_trailing(first, next, next + 16'd15, erased, erased_count);
+       window_start = trailing_window(first, next + 16'd15);
+       if (erased_count > 0) begin
+         make_repairs(window_start, next, next + 16'd15, erased, erased_count, 40, repairs);
+-        for (int r = 0; r < erased_count; r++) begin
++        send_coded(window_start, repairs[0]);
++
++        // Each repair covers every loss of the block, so while a second loss is not
++        // pivoted the row of the first repair stays open on it, and a multiple of
++        // that repair is dependent.
++        if (erased_count > 1 && $urandom_range(0, 1) == 1) begin
++          send_coded(window_start, vector_combine(random_nonzero(), repairs[0], 8'h00, repairs[0]));
++          dependent_drops++;
++        end
++        for (int r = 1; r < erased_count; r++) begin
            send_coded(window_start, repairs[r]);
          end
        end
 -      // redundant: a repair over resolved sources and a repeated source
-+      // Every column of the block is pivoted by now, so a repair over the window
-+      // and a repeated source are dropped, as redundant or as dependent.
++
++      // Every column of the block is pivoted by now. Once the window is full, all 64
++      // columns are pivoted, so a repair over the window and a repeated source are
++      // redundant. Before that, a repaired column may still wait for its sweep, so
++      // both keep to delivered sources, whose columns are resolved.
        if ($urandom_range(0, 1) == 1) begin
-         send_coded(window_start, sparse_vector(window_start, window_start, next + 16'd15, 30));
-         send_systematic(next + 16'd3, window_start);
-+        drops += 2;
+-        send_coded(window_start, sparse_vector(window_start, window_start, next + 16'd15, 30));
+-        send_systematic(next + 16'd3, window_start);
++        extra = sparse_vector(window_start, window_start, next + 16'd15, 30);
++        copy  = next + 16'd3;
++        if (16'(next + 16'd15 - first) < 16'd63) begin
++          foreach (repaired[i]) begin
++            extra = vector_set(extra, window_start, repaired[i], 8'h00);
++          end
++          while (is_erased(copy, erased, erased_count)) begin
++            copy++;
++          end
++        end
++        send_coded(window_start, extra);
++        send_systematic(copy, window_start);
++        redundant_drops += 2;
        end
        next = next + 16'd16;
      end
@@ -225,20 +487,32 @@ diff -ruN a/tb/tb_rlnc_decoder.sv b/tb/tb_rlnc_decoder.sv
      end_case(40000);
 +    read_register(REG_REDUNDANT, redundant);
 +    read_register(REG_DEPENDENT, dependent);
-+    $display("note: %0d extra packets, %0d counted redundant and %0d dependent", drops, redundant, dependent);
-+    check_value("packets dropped as redundant or dependent", int'(redundant + dependent), drops);
++    $display("note: %0d redundant and %0d dependent extra packets, %0d counted redundant and %0d dependent",
++             redundant_drops, dependent_drops, redundant, dependent);
++    check_value("REDUNDANT", int'(redundant), redundant_drops);
++    check_value("DEPENDENT", int'(dependent), dependent_drops);
    endtask
  
    // ===========================================================================
-@@ -1293,6 +1410,7 @@
+@@ -1292,12 +1625,17 @@
+   // ===========================================================================
  
    task automatic test_resets();
++    localparam int RELEASE_STEPS = 24;
      logic [15:0] erased [8];
 +    vector_t     repair;
      beat_t       beats[$];
      logic [31:0] value;
      logic [5:0]  status;
-@@ -1314,7 +1432,7 @@
+     frame_t      frame;
+     bit          found;
++    string       status_set;
++    int          clear_steps;
++    int          set_steps;
+ 
+     begin_case("core reset alone, ring access during it", 16'h0801);
+     u_ring.check_write(REG_SCRATCH, 32'h5A5A_0F0F, case_name);
+@@ -1314,7 +1652,7 @@
      u_egress.clear();
  
      // core registers read zero with status bit 0 while the core is in reset
@@ -247,7 +521,7 @@ diff -ruN a/tb/tb_rlnc_decoder.sv b/tb/tb_rlnc_decoder.sv
        u_ring.read(8'(a), value, status);
        if (status != 6'd1 || value != 32'h0) begin
          fail($sformatf("register 0x%02h in core reset reads %h status %0h, expected 0 status 1", a, value, status));
-@@ -1399,6 +1517,41 @@
+@@ -1399,6 +1737,126 @@
      u_ring.check_read(REG_SCRATCH, 32'h0, "SCRATCH after an early frame");
      wait (background_done);
      end_case();
@@ -286,10 +560,95 @@ diff -ruN a/tb/tb_rlnc_decoder.sv b/tb/tb_rlnc_decoder.sv
 +    send_systematic(16'd2401, 16'd2400);
 +    end_case();
 +    check_register(REG_DEPENDENT, 32'd1, "DEPENDENT after a dependent packet past core reset");
++
++    // A read of DEPENDENT starts in core reset, and core_rst_n rises about half a
++    // ring cycle later at each step, from before the read's head flit to after its
++    // response. The count is 1 before each reset, so stale data would show. Status
++    // bit 0 must be clear once the release is more than three ring cycles older than
++    // the last request flit, and set if the response started before the release.
++    status_set  = "";
++    clear_steps = 0;
++    set_steps   = 0;
++    for (int step = 0; step < RELEASE_STEPS; step++) begin
++      logic [15:0] first;
++      realtime     release_time;
++      realtime     last_flit_time;
++      realtime     response_time;
++      first = 16'd2500 + 16'(4 * step);
++      begin_case($sformatf("DEPENDENT read across the core reset release, step %0d", step), 16'h0810 + 16'(step));
++      u_egress.expect_range(first, 2, salt);
++      repair = vector_set('0, first, first, random_nonzero());
++      repair = vector_set(repair, first, first + 16'd1, random_nonzero());
++      send_coded(first, repair);
++      send_coded(first, vector_combine(random_nonzero(), repair, 8'h00, repair));
++      send_systematic(first + 16'd1, first);
++      end_case();
++      check_register(REG_DEPENDENT, 32'd1, "DEPENDENT before core reset");
++
++      core_reset_assert();
++      repeat (4) @(posedge ring_clk);
++      u_egress.clear();
++      @(negedge ring_clk);
++      response_time = 1.0e9;
++
++      // The head flit goes out at the second rising edge from here. The release
++      // keeps the bench's phase to core_clk, which the stream monitors expect.
++      fork
++        begin
++          repeat (2) @(negedge ring_clk);
++          u_ring.read(REG_DEPENDENT, value, status);
++        end
++        begin
++          wait (ring_in_valid);
++          repeat (3) @(posedge ring_clk);
++          last_flit_time = $realtime;
++          for (int i = 0; i < 400 && !ring_out_valid; i++) begin
++            @(posedge ring_clk);
++            #1.0;
++          end
++          if (ring_out_valid) begin
++            response_time = $realtime - 1.0;
++          end
++        end
++        begin
++          #(RING_PERIOD_NS * 0.3);
++          repeat (step) #(RING_PERIOD_NS * 0.5);
++          core_reset_release();
++          release_time = $realtime;
++        end
++      join
++      repeat (4) @(posedge core_clk);
++
++      if (value != 32'h0 || status[5:1] != 5'd0) begin
++        fail($sformatf("DEPENDENT read across the release reads %h status %0h, expected 0 status 0 or 1",
++                       value, status));
++      end
++      if (last_flit_time - release_time > 3.0 * RING_PERIOD_NS) begin
++        clear_steps++;
++        if (status[0]) begin
++          fail($sformatf("status bit 0 set with core_rst_n released %0.1f ns before the last request flit",
++                         last_flit_time - release_time));
++        end
++      end
++      if (release_time > response_time) begin
++        set_steps++;
++        if (!status[0]) begin
++          fail($sformatf("status bit 0 clear in a response that started %0.1f ns before the release",
++                         release_time - response_time));
++        end
++      end
++      if (status[0]) begin
++        status_set = {status_set, $sformatf(" %0d", step)};
++      end
++      check_register(REG_DEPENDENT, 32'd0, "DEPENDENT after the release");
++    end
++    $display("note: %0d release steps, %0d before the status window and %0d after the response",
++             RELEASE_STEPS, clear_steps, set_steps);
++    $display("note: status bit 0 set at steps%s", status_set);
    endtask
  
    // ===========================================================================
-@@ -1425,7 +1578,7 @@
+@@ -1425,7 +1883,7 @@
      check_register(REG_IDLE_LIMIT, IDLE_LIMIT_DEFAULT, "IDLE_LIMIT");
      check_register(REG_EPOCH, 32'h0, "EPOCH");
      check_register(REG_WINDOW, 32'h0, "WINDOW");
@@ -298,7 +657,7 @@ diff -ruN a/tb/tb_rlnc_decoder.sv b/tb/tb_rlnc_decoder.sv
        check_register(8'(a), 32'h0, "counter");
      end
      u_ring.check_write(REG_IDLE_LIMIT, 32'h0003_0000, case_name);
-@@ -1436,21 +1589,24 @@
+@@ -1436,21 +1894,24 @@
      u_ring.write(REG_WINDOW, 32'h5678_1234, status);
      u_ring.write(REG_COMMITTED, 32'h0000_0055, status);
      u_ring.write(REG_ID, 32'h0BAD_0BAD, status);
@@ -325,7 +684,7 @@ diff -ruN a/tb/tb_rlnc_decoder.sv b/tb/tb_rlnc_decoder.sv
      check_value("status of a write to an unknown register", int'(status), 2);
  
      // frames for other nodes, responses and empty operations pass through
-@@ -1484,7 +1640,8 @@
+@@ -1484,7 +1945,8 @@
      end
      u_ring.check_read(REG_SCRATCH, 32'hFFFF_FFFF, "SCRATCH after a cut write");
  
@@ -335,7 +694,7 @@ diff -ruN a/tb/tb_rlnc_decoder.sv b/tb/tb_rlnc_decoder.sv
      begin_case("counters after known traffic", 16'h0902);
      u_egress.expect_range(16'd0, 20, salt);
      send_sources(16'd0, 16'd19, 16'd0, erased, 0);
-@@ -1506,7 +1663,8 @@
+@@ -1506,7 +1968,8 @@
      check_register(REG_COMMITTED, 32'd23, "COMMITTED");
      check_register(REG_DROPPED, 32'd2, "DROPPED");
      check_register(REG_STALE, 32'd1, "STALE");
@@ -345,7 +704,7 @@ diff -ruN a/tb/tb_rlnc_decoder.sv b/tb/tb_rlnc_decoder.sv
      check_register(REG_RELEASED, 32'd20, "RELEASED");
      check_register(REG_LOST, 32'd7, "LOST");
      check_register(REG_WINDOW, {16'd27, 16'd27}, "WINDOW");
-@@ -1522,6 +1680,7 @@
+@@ -1522,6 +1985,7 @@
      check_register(REG_EPOCH, 32'd1, "EPOCH after flush");
      check_register(REG_RELEASED, 32'd22, "RELEASED after flush");
      check_register(REG_LOST, 32'd69, "LOST after flush");
@@ -353,7 +712,7 @@ diff -ruN a/tb/tb_rlnc_decoder.sv b/tb/tb_rlnc_decoder.sv
      check_register(REG_WINDOW, {16'd91, 16'd91}, "WINDOW after flush");
      read_register(REG_STATUS, value);
      check_value("STATUS window empty after flush", int'(value[0]), 1);
-@@ -1680,7 +1839,10 @@
+@@ -1680,7 +2144,10 @@
      u_ingress.verbose = $test$plusargs("verbose");
  
      // about three times the longest run
