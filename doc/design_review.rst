@@ -145,36 +145,49 @@ the interface document and the design specification, section 11, by
 working the cases below through the patched RTL, with short simulations of
 the patched bench. The review found no counting fault. Its findings on the
 documents and the bench are listed below with their covering test, or as
-open where the patched bench has none.
+open where no test covers them.
 
 === ======== ======================================================= =====================================================
 #   Severity Case and finding                                        Fix, covering test or run
 === ======== ======================================================= =====================================================
 21  low      A dependent packet and a redundant packet commit back   Each counter has its own incrementer, and the two
-             to back. Each counter must move by one.                 pulses come from one state machine. Covered for
-                                                                     dependent then redundant by run redundancy, case
-                                                                     "repair stream with a dependent and a redundant
-                                                                     packet every block". Redundant then dependent
-                                                                     back to back has no covering test (open).
+             to back. Each counter must move by one.                 pulses come from one state machine. Dependent then
+                                                                     redundant: run redundancy, case "repair stream with a
+                                                                     dependent and a redundant packet every block".
+                                                                     Redundant then dependent: run redundancy, case
+                                                                     "redundant packets straight before dependent
+                                                                     packets", with unequal counts so that swapped pulses
+                                                                     show.
 22  medium   A flush between the header and the commit of a          Interface section 3.2 now says that such a packet
-             dependent packet. The documents did not say how a       counts nowhere with a good tlast, as length with a
-             bad tlast after the flush counts.                       bad one, and that a redundant packet keeps its
-                                                                     header's count. A flushed dependent packet, an
-                                                                     idle-limit flush in a packet and a flush followed
-                                                                     by a bad tlast have no covering test (open).
-23  medium   A ring read of 0x0D issued in core reset and answered   Interface section 4 now gives the window: status
-             across its release. Status bit 0 stays set for up to    bit 0 for up to three ring cycles after core_rst_n
-             three ring cycles after core_rst_n rises; the data is   rises, data zero. Run resets, case "DEPENDENT count
-             zero either way.                                        across a core reset", reads in reset and after
-                                                                     the release, but no test reads across the release
-                                                                     edge (open).
+             dependent packet. The documents did not say how a bad   counts nowhere with a good tlast, as length with a
+             tlast after the flush counts.                           bad one, and that a redundant packet keeps its
+                                                                     header's count. Runs protocol and idle, cases "flush
+                                                                     in the tlast wait of a dependent packet", "flush in
+                                                                     the tlast wait of a redundant packet" and "idle flush
+                                                                     in the tlast wait of a dependent packet", each with a
+                                                                     good and a bad tlast.
+23  medium   A ring read of 0x0D issued in core reset and answered   Interface section 4 now gives the window. Run resets,
+             across its release. Status bit 0 stays set for up to    cases "DEPENDENT read across the core reset release,
+             three ring cycles after core_rst_n rises; the data is   step 0" to "step 23", moves the release over the read
+             zero either way.                                        and checks zero data, bit 0 set where the answer
+                                                                     began in reset and clear more than three ring cycles
+                                                                     after the release. Weak: a status delay of three more
+                                                                     ring flops failed one step only, and a shorter one
+                                                                     may pass.
 24  low      The window's signal table in the specification did not  Section 10.2 lists the dependent pulse.
              list event_dependent.
-25  low      Run ready checks REDUNDANT plus DEPENDENT against the   Open: the run's sum cannot tell the two counters
-             extra packets, not each counter.                        apart; runs redundancy and registers check each.
-26  low      The ring unit bench's DEPENDENT checks, with pulses in  Open: the unit bench is not in the bench list that
-             the same and in adjacent cycles, run in no make target  the sign-off runs.
-             or sign-off bench.
+25  low      Run ready checks REDUNDANT plus DEPENDENT against the   Run ready now checks each counter. Its extra packets
+             extra packets, not each counter.                        are of classes whose count follows from what was
+                                                                     sent. An extra packet over a column that still waits
+                                                                     for its sweep, whose class depends on the egress
+                                                                     timing, is sent only by release 1.1's run ready and
+                                                                     is checked per counter by no run (open).
+26  low      The ring unit bench's DEPENDENT checks, with pulses in  make units-1.2 runs the six unit benches on the
+             the same and in adjacent cycles, run in no make target  patched RTL, and make units those of release 1.1;
+             or sign-off bench.                                      both are in CI. The patched ring bench fails when
+                                                                     DEPENDENT counts the redundant pulse. The ingress
+                                                                     unit bench did not compile against the current ports
+                                                                     and was brought up to them.
 === ======== ======================================================= =====================================================
 
 6. Surviving Mutants of Release 1.1

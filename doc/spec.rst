@@ -976,7 +976,9 @@ other counters in the south band, with every cell of release 1.1 locked.
 Each new flop is a scan flop on the clock leaf and scan enable of its
 REDUNDANT twin (``counter[3][i]``, and ``event_redundant`` for the flag), and
 follows it in its scan chain. A release 1.1 net with less than 100 ps of
-setup slack reaches the new loads through a buffer of its own. Only the nets
+setup slack reaches the new loads through a buffer of its own. That slack is
+read on release 1.1's database before the patch is applied, since the timer
+would otherwise see paths through new cells that are not yet placed. Only the nets
 whose pins changed are routed again. The repair on extracted wires may size
 and buffer the ECO's cells alone, and may give the new flops the x2 to x4
 scan flops.
@@ -1031,7 +1033,11 @@ The bench of release 1.2 is the patched bench. It checks both counters
 from the interface document: a dependent packet and a redundant packet in
 one stream, each moving its own counter by one and the other not, both under
 repair traffic, a read of 0x0D during core reset (zero, with status bit 0),
-the clear at core reset and the first read after reset ends. The four-state
+the clear at core reset and the first read after reset ends. It also sends
+a redundant packet straight before a dependent one, flushes dependent and
+redundant packets in the wait for their last beat, and reads 0x0D across
+the release of core reset. ``make units-1.2`` runs the unit benches on the
+patched RTL, the ring bench with its DEPENDENT checks among them. The four-state
 check runs on the ECO's routed netlist. equiv compares the ECO's routed
 netlist with the patched RTL's synthesis netlist.
 
