@@ -20,9 +20,11 @@ CHANGE_START_DEF := $(CHANGE_FLOW)/start/$(DESIGN).def
 ifeq ($(FLOW),$(CHANGE_FLOW))
 CONFIG      := signoff/$(DESIGN)_$(CHANGE).toml
 DESIGN_JSON := $(CHANGE_SRC)/design.json
+LAYOUT_PNG  := runs/layout_release_1.2.png
 else
 CONFIG      := signoff/$(DESIGN).toml
 DESIGN_JSON := design.json
+LAYOUT_PNG  := runs/layout.png
 endif
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SDC      := $(wildcard constraints/*.sdc)
@@ -312,7 +314,7 @@ scan-shift-fails: $(SCAN_NET)
 # The README's picture: 800 pixels wide, cut to 32 flat colours by ImageMagick
 layout-picture: $(FINAL_DEF) flow/picture.tcl
 	$(call run_stage,layout_picture,PICTURE_DEF=$(FINAL_DEF) PICTURE_WIDTH=800 $(PICTURE_RUN) flow/picture.tcl)
-	magick $(FLOW)/final/$(DESIGN).png +dither -colors 32 -strip runs/layout.png
+	magick $(FLOW)/final/$(DESIGN).png +dither -colors 32 -strip $(LAYOUT_PNG)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
