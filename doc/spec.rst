@@ -999,6 +999,9 @@ IR drop and the SLVT share grow with the added cells, by far less than
 their tolerances. The patch now reuses a layout gate only where both nets
 read the same registers and ports, and copies the read path of 0x0D in
 full, so run signoff_eco_first added 471 cells and rerouted 1,002 nets.
+That run read the isolation slacks while the patch was applied, which
+buffered 108 nets. Read before the patch, they buffer 35, and run
+signoff_eco_third added 399 cells and rerouted 918 nets.
 
 The following table gives the targets. The sign-off configuration of release
 1.2 holds each as a goal, the SLVT share excepted, which the cell report

@@ -18,7 +18,7 @@ rlnc_decoder,wire_length_um,1.13806e+06
 rlnc_decoder_dependent,bench_ingress_stall_cycles,4
 rlnc_decoder_dependent,bench_packet_cycles,69
 rlnc_decoder_dependent,bench_release_latency_cycles,6
-rlnc_decoder_dependent,cell_area_um2,12664.6
+rlnc_decoder_dependent,cell_area_um2,12659.3
 rlnc_decoder_dependent,core_area_um2,58162.3
 rlnc_decoder_dependent,die_area_um2,61222
 rlnc_decoder_dependent,excepted_endpoints,326
@@ -26,8 +26,8 @@ rlnc_decoder_dependent,exceptions,10
 rlnc_decoder_dependent,hold_slack_ns,0.00779
 rlnc_decoder_dependent,max_delays_ns,0.9
 rlnc_decoder_dependent,period_ns,0.9
-rlnc_decoder_dependent,power_mw,117.767
-rlnc_decoder_dependent,setup_slack_ns,0.024436
+rlnc_decoder_dependent,power_mw,117.766
+rlnc_decoder_dependent,setup_slack_ns,0.035515
 rlnc_decoder_dependent,synth_cells,70480
 rlnc_decoder_dependent,timed_endpoints,62592
-rlnc_decoder_dependent,wire_length_um,1.14311e+06
+rlnc_decoder_dependent,wire_length_um,1.14188e+06
