@@ -17,18 +17,36 @@ CHANGE_FLOW  := $(CHANGE_DIR)/flow
 CHANGE_SRC   := $(CHANGE_DIR)/src
 CHANGE_START_DEF := $(CHANGE_FLOW)/start/$(DESIGN).def
 
+# Release 1.3, the 1.25 GHz grade, is a new layout of release 1.2's RTL, from
+# synthesis on, in build/1g25/flow: with FLOW set to that folder (as the
+# targets grade-1g25 and signoff-1g25 do), every stage runs with the grade's
+# constraints and the settings file that FLOW_SETTINGS names.
+GRADE      := 1g25
+GRADE_DIR  := build/$(GRADE)
+GRADE_FLOW := $(GRADE_DIR)/flow
+
+FUNC_SDC := constraints/$(DESIGN).func.sdc
+SETTINGS := flow/settings.tcl
+export FLOW_SETTINGS :=
+
 ifeq ($(FLOW),$(CHANGE_FLOW))
 CONFIG      := signoff/$(DESIGN)_$(CHANGE).toml
 DESIGN_JSON := $(CHANGE_SRC)/design.json
 LAYOUT_PNG  := runs/layout_release_1.2.png
+else ifeq ($(FLOW),$(GRADE_FLOW))
+CONFIG      := signoff/$(DESIGN)_$(GRADE).toml
+DESIGN_JSON := $(CHANGE_SRC)/design.json
+LAYOUT_PNG  := runs/layout_release_1.3.png
+FUNC_SDC    := constraints/$(DESIGN)_$(GRADE).func.sdc
+SETTINGS    := flow/settings.tcl flow/settings_$(GRADE).tcl
+FLOW_SETTINGS := flow/settings_$(GRADE).tcl
 else
 CONFIG      := signoff/$(DESIGN).toml
 DESIGN_JSON := design.json
 LAYOUT_PNG  := runs/layout.png
 endif
-FUNC_SDC := constraints/$(DESIGN).func.sdc
-SDC      := $(wildcard constraints/*.sdc)
-SETTINGS := flow/settings.tcl
+# The constraints that a build reads, in the order that its stamps list them
+SDC      := constraints/$(DESIGN).common.sdc $(FUNC_SDC) constraints/$(DESIGN).shift.sdc
 
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_DIR  := $(FLOW)
@@ -115,14 +133,19 @@ gds: $(FINAL_GDS)
 
 # Release 1.1's stages, from synthesis to the ECO stage. In the ECO's build
 # the ECO's own stages make its synthesis netlist and its ECO database.
-ifeq ($(FLOW),$(RELEASE_FLOW))
+ifneq ($(FLOW),$(CHANGE_FLOW))
+
+# The grade's RTL is release 1.2's patched copy, made first.
+ifeq ($(FLOW),$(GRADE_FLOW))
+$(FLOW)/synth.key: $(DESIGN_JSON)
+endif
 
 $(FLOW)/synth.key: FORCE
-	$(call stamp,design.json $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk)
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk)
 
 $(SYNTH_NET): $(FLOW)/synth.key
 	@mkdir -p $(@D)
-	@python3 scripts/design_files.py design.json > $(FLOW)/synth/files.f
+	@python3 scripts/design_files.py $(DESIGN_JSON) > $(FLOW)/synth/files.f
 	$(call run_stage,synth,$(SYNTH_RUN) $(DESIGN) $(FLOW)/synth/files.f $(FUNC_SDC) $(FLOW)/synth $(THREADS))
 	@grep -h "FLOW-040" $(FLOW)/logs/synth.log || true
 
@@ -203,7 +226,7 @@ early: $(PLACE_DEF)
 	signoff run $(CONFIG) -j $(THREADS) -D flow=$(FLOW) --early $(PLACE_DEF) --out build/signoff/$(DESIGN).early
 
 check-floorplan: $(PLACE_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --settings $(SETTINGS) \
+	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --settings $(firstword $(SETTINGS)) \
 	    --floorplan-report $(FLOW)/floorplan/floorplan.rpt
 
 # Two bad cases, each to be refused for its own faults: the committed bad
@@ -218,7 +241,7 @@ PLACE_SWAPPED_LOG    := $(FLOORPLAN_BAD_DIR)/pins_swapped.log
 
 check-floorplan-fails: $(PLACE_DEF)
 	@mkdir -p $(FLOORPLAN_BAD_DIR)
-	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings $(SETTINGS) \
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings $(firstword $(SETTINGS)) \
 	        --floorplan-report tests/cases/floorplan_bad.rpt > $(FLOORPLAN_BAD_LOG) 2>&1; then \
 	    cat $(FLOORPLAN_BAD_LOG); echo "check_floorplan passed a bad floorplan"; exit 1; \
 	fi
@@ -232,7 +255,7 @@ check-floorplan-fails: $(PLACE_DEF)
 	@if cmp -s $(PLACE_DEF) $(PLACE_DEF_SWAPPED); then \
 	    echo "check-floorplan-fails: the copy of $(PLACE_DEF) kept its pins in place"; exit 1; \
 	fi
-	@if python3 scripts/check_floorplan.py --def $(PLACE_DEF_SWAPPED) --settings $(SETTINGS) \
+	@if python3 scripts/check_floorplan.py --def $(PLACE_DEF_SWAPPED) --settings $(firstword $(SETTINGS)) \
 	        > $(PLACE_SWAPPED_LOG) 2>&1; then \
 	    cat $(PLACE_SWAPPED_LOG); echo "check_floorplan passed a placed design with two pins swapped"; exit 1; \
 	elif grep -q '^MISS pin order .* s_axis_tdata\[0\] at ' $(PLACE_SWAPPED_LOG) && \
@@ -633,15 +656,36 @@ mutants:
 # and the bench list of design.json. They are applied to a copy in the build
 # folder, so that rtl/ and tb/ stay those of release 1.1.
 CHANGE_DESIGN  := $(CHANGE_SRC)/design.json
-CHANGE_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch eco/design.patch
+CHANGE_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
 RELEASE_RTL     = $(shell python3 scripts/design_files.py design.json)
 
-.PHONY: change-src
+.PHONY: change-src change-src-fails
 
 change-src: $(CHANGE_DESIGN)
 
+# Every listed patch must apply without a message: an empty one, and one cut
+# off inside a line or inside a hunk, must each stop the copy for that patch.
+CHANGE_BAD_DIR := build/change_bad
+
+change-src-fails:
+	@rm -rf $(CHANGE_BAD_DIR) && mkdir -p $(CHANGE_BAD_DIR)
+	@: > $(CHANGE_BAD_DIR)/empty.patch
+	@head -c 2000 eco/rtl.patch > $(CHANGE_BAD_DIR)/cut.patch
+	@head -n 40 eco/rtl.patch > $(CHANGE_BAD_DIR)/cut_line.patch
+	@for bad in empty cut cut_line; do \
+	    dir=$(CHANGE_BAD_DIR)/$$bad; \
+	    if $(MAKE) --no-print-directory change-src CHANGE_DIR=$$dir \
+	            CHANGE_PATCHES="$(CHANGE_BAD_DIR)/$$bad.patch eco/tb.patch eco/model.patch" > $$dir.log 2>&1; then \
+	        cat $$dir.log; echo "change-src built the sources with the $$bad patch"; exit 1; \
+	    elif grep -q "change-src: patch $(CHANGE_BAD_DIR)/$$bad.patch" $$dir.log; then \
+	        echo "change-src stopped on the $$bad patch, as it must"; \
+	    else \
+	        cat $$dir.log; echo "change-src failed with the $$bad patch, but not for it"; exit 1; \
+	    fi; \
+	done
+
 $(CHANGE_DIR)/src.key: FORCE
-	$(call stamp,design.json $(RELEASE_RTL) $(wildcard tb/*.sv tb/unit/*.sv model/*.py model/murphi/*) $(CHANGE_PATCHES) scripts/change_design.py)
+	$(call stamp,design.json $(RELEASE_RTL) $(wildcard tb/*.sv tb/unit/*.sv model/*.py model/murphi/*) $(CHANGE_PATCHES) scripts/check_patch.py scripts/change_design.py)
 
 $(CHANGE_DESIGN): $(CHANGE_DIR)/src.key
 	@rm -rf $(CHANGE_SRC) && mkdir -p $(CHANGE_SRC)
@@ -649,7 +693,10 @@ $(CHANGE_DESIGN): $(CHANGE_DIR)/src.key
 	@cp design.json $(CHANGE_SRC)/design.base.json
 	@cd $(CHANGE_SRC) && mv design.base.json design.json && \
 	    for patch in $(CHANGE_PATCHES); do \
-	        if [ -s $(CURDIR)/$$patch ]; then patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; fi; \
+	        if [ ! -s $(CURDIR)/$$patch ]; then echo "change-src: patch $$patch is missing or empty"; exit 1; fi; \
+	        python3 $(CURDIR)/scripts/check_patch.py $(CURDIR)/$$patch || { echo "change-src: patch $$patch is cut off"; exit 1; }; \
+	        message=$$(patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$$patch 2>&1) && [ -z "$$message" ] || { \
+	            echo "$$message"; echo "change-src: patch $$patch does not apply cleanly"; exit 1; }; \
 	    done && mv design.json design.patched.json
 	python3 scripts/change_design.py --design $(CHANGE_SRC)/design.patched.json --root $(CHANGE_SRC) --out $@
 

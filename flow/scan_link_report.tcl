@@ -19,7 +19,7 @@ foreach lib [corner_libs $link_corner] { read_liberty $lib }
 read_db $build_dir/final/$design.odb
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/$design.shift.sdc
+read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

@@ -36,6 +36,7 @@ proc corner_libs {corner} {
 }
 set corners     {slow SS fast FF}
 set func_sdc    constraints/rlnc_decoder.func.sdc
+set shift_sdc   constraints/rlnc_decoder.shift.sdc
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -213,3 +214,13 @@ set clock_balance_gain      0.005
 
 # Fillers of every Vt, since a gap takes the implant of the cells beside it
 set fill_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+
+# ----------------------------------------------------------------------------
+# Variant
+# ----------------------------------------------------------------------------
+
+# A variant of the layout (the 1.25 GHz grade) names a file of its own in
+# FLOW_SETTINGS, which sets again only what differs from the settings above.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}

@@ -87,9 +87,9 @@ if {$view_corner ne ""} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
     set ::clock_tree_built 1
 
-    foreach mode {func shift} {
+    foreach {mode mode_sdc} [list func $func_sdc shift $shift_sdc] {
         set sdc_file $out_dir/${design}_$mode.sdc
-        read_sdc -mode $mode constraints/$design.$mode.sdc
+        read_sdc -mode $mode $mode_sdc
         write_sdc -mode $mode $sdc_file
         set file [open $sdc_file]
         set text [read $file]
