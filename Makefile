@@ -29,6 +29,11 @@ FUNC_SDC := constraints/$(DESIGN).func.sdc
 SETTINGS := flow/settings.tcl
 export FLOW_SETTINGS :=
 
+# Release 1.2's final layout and abstract, which the grade's drop-in checks
+# compare it with
+RELEASE_FINAL_DEF := $(CHANGE_FLOW)/final/$(DESIGN).def
+RELEASE_LEF       := $(CHANGE_FLOW)/views/$(DESIGN).lef
+
 ifeq ($(FLOW),$(CHANGE_FLOW))
 CONFIG      := signoff/$(DESIGN)_$(CHANGE).toml
 DESIGN_JSON := $(CHANGE_SRC)/design.json
@@ -66,11 +71,12 @@ all: place picture
 # ----------------------------------------------------------------------------
 
 # A stage's key holds the hashes of its inputs and is rewritten only when they
-# change, so a stage is redone for new content and never for a new date.
+# change, so a stage is redone for new content and never for a new date. The
+# new key is written under the shell's process number, since two builds side
+# by side can stamp the same sources.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(1) > $@.new.$$$$ && if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 define run_stage
@@ -358,8 +364,12 @@ LOOP_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_loop_$(c
 LINK_REPORTS := $(foreach corner,SS FF,$(VIEWS_DIR)/$(DESIGN)_scan_links_$(corner).rpt)
 
 # scan_en has no arc in the models, since the functional mode holds it at 0.
+# The grade's abstract must equal release 1.2's pin for pin.
 VIEWS_CHECK  := python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DEF) \
                     --clock core_clk --clock ring_clk --untimed scan_en
+ifeq ($(FLOW),$(GRADE_FLOW))
+VIEWS_CHECK  += --reference-lef $(RELEASE_LEF)
+endif
 
 $(FLOW)/views.key: $(FINAL_DB) FORCE
 	$(call stamp,$(FINAL_DB) flow/views.tcl $(SETTINGS) $(SDC) tools/tools.mk)
@@ -440,6 +450,56 @@ views-pins-fails: $(VIEWS_REPORT) $(FINAL_DEF)
 	    echo "check_views failed on the swapped pins, but not on their pin order"; exit 1; \
 	fi
 
+# Copies of release 1.2's abstract with one pin moved by 2 nm, with one pin
+# left out and with a taller outline must each be refused as the grade's
+# reference, for exactly that difference.
+VIEWS_REFERENCE_BAD := $(VIEWS_DIR)/bad_reference
+
+views-reference-fails: $(VIEWS_REPORT) $(FINAL_DEF) $(RELEASE_LEF)
+	@mkdir -p $(VIEWS_REFERENCE_BAD)
+	@awk '/^ *PIN s_axis_tdata\[0\] *$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.002; $$5 += 0.002; pin = 0 } { print }' \
+	    $(RELEASE_LEF) > $(VIEWS_REFERENCE_BAD)/pin_moved.lef
+	@sed '/^ *PIN s_axis_tdata\[0\] *$$/,/^ *END s_axis_tdata\[0\] *$$/d' $(RELEASE_LEF) > $(VIEWS_REFERENCE_BAD)/pin_removed.lef
+	@awk '$$1 == "SIZE" { $$4 += 0.27 } { print }' $(RELEASE_LEF) > $(VIEWS_REFERENCE_BAD)/size.lef
+	@for bad in pin_moved:"^reference pin: s_axis_tdata\[0\] shape M4 (.*) differs from the reference's M4 " \
+	            pin_removed:"^reference pin: s_axis_tdata\[0\] is not in the reference$$" \
+	            size:"^reference macro: SIZE .* differs from the reference's "; do \
+	    name=$${bad%%:*}; pattern=$${bad#*:}; log=$(VIEWS_REFERENCE_BAD)/$$name.log; \
+	    if cmp -s $(RELEASE_LEF) $(VIEWS_REFERENCE_BAD)/$$name.lef; then \
+	        echo "views-reference-fails: the $$name copy of $(RELEASE_LEF) is unchanged"; exit 1; \
+	    fi; \
+	    if python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DEF) --clock core_clk --clock ring_clk \
+	            --untimed scan_en --reference-lef $(VIEWS_REFERENCE_BAD)/$$name.lef > $$log 2>&1; then \
+	        cat $$log; echo "check_views passed the $$name reference"; exit 1; \
+	    elif grep -q "$$pattern" $$log; then \
+	        echo "check_views refused the $$name reference, as it must"; \
+	    else \
+	        cat $$log; echo "check_views failed on the $$name reference, but not for it"; exit 1; \
+	    fi; \
+	done
+
+# ----------------------------------------------------------------------------
+# Hold buffers by their loads
+# ----------------------------------------------------------------------------
+
+.PHONY: hold-buffers hold-buffers-fails
+
+HOLD_NET ?= $(firstword $(wildcard $(FINAL_NET)) $(ECO_NET))
+
+hold-buffers: $(HOLD_NET)
+	python3 scripts/hold_buffer_loads.py $(HOLD_NET)
+
+# Hold buffers on a flop's and a bank's clock pin fit no class and must stop
+# the count.
+hold-buffers-fails:
+	@if python3 scripts/hold_buffer_loads.py tests/cases/hold_loads_bad.v > build/hold_loads_bad.log 2>&1; then \
+	    cat build/hold_loads_bad.log; echo "hold_buffer_loads counted a netlist with hold buffers on clock pins"; exit 1; \
+	elif grep -q "which no class takes" build/hold_loads_bad.log; then \
+	    echo "hold_buffer_loads refused tests/cases/hold_loads_bad.v, as it must"; \
+	else \
+	    cat build/hold_loads_bad.log; echo "hold_buffer_loads failed on the bad netlist, but not for its loads"; exit 1; \
+	fi
+
 # ----------------------------------------------------------------------------
 # Back-substitution power
 # ----------------------------------------------------------------------------
@@ -503,6 +563,11 @@ SIGNOFF_INPUTS := $(CHANGE_START_DEF)
 SIGNOFF_OUT    ?= build/signoff/$(DESIGN)_$(CHANGE)
 SIGNOFF_CHECKS := scan-shift scan-shift-fails check-route check-clocks check-clocks-fails \
                   four-state-gate four-state-gate-fails views-fails
+else ifeq ($(FLOW),$(GRADE_FLOW))
+SIGNOFF_INPUTS := $(RELEASE_FINAL_DEF)
+SIGNOFF_OUT    ?= build/signoff/$(DESIGN)_$(GRADE)
+SIGNOFF_CHECKS := scan-shift scan-shift-fails check-route check-clocks check-clocks-fails check-floorplan \
+                  four-state-gate four-state-gate-fails cell-report views-fails views-reference-fails hold-buffers
 else
 SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
 SIGNOFF_CHECKS := scan-shift scan-shift-fails check-route check-clocks check-clocks-fails \
@@ -578,8 +643,15 @@ four-state-fails:
 # Netlist run
 .PHONY: four-state-gate four-state-gate-fails
 
-FOUR_STATE_GATE_NET  ?= $(firstword $(wildcard $(CHANGE_FLOW)/final/$(DESIGN).v) $(CHANGE_FLOW)/eco/$(DESIGN).v)
-FOUR_STATE_GATE_DIR  ?= $(CHANGE_DIR)/four_state
+ifeq ($(FLOW),$(GRADE_FLOW))
+VARIANT_FLOW := $(GRADE_FLOW)
+VARIANT_DIR  := $(GRADE_DIR)
+else
+VARIANT_FLOW := $(CHANGE_FLOW)
+VARIANT_DIR  := $(CHANGE_DIR)
+endif
+FOUR_STATE_GATE_NET  ?= $(firstword $(wildcard $(VARIANT_FLOW)/final/$(DESIGN).v) $(VARIANT_FLOW)/eco/$(DESIGN).v)
+FOUR_STATE_GATE_DIR  ?= $(VARIANT_DIR)/four_state
 FOUR_STATE_CELL_DIR  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 FOUR_STATE_CELL_RVT   = $(wildcard $(FOUR_STATE_CELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
 FOUR_STATE_CELLS      = $(foreach flavor,R L SL,$(patsubst %.v,$(FOUR_STATE_GATE_DIR)/cells/%_$(flavor).v,$(notdir $(FOUR_STATE_CELL_RVT))))
@@ -616,7 +688,7 @@ four-state-gate:
 
 # A copy of the netlist whose egress FIFO count flops load their own QN has
 # no reset on that count and must leave m_axis_tvalid unknown.
-FOUR_STATE_GATE_BAD_DIR = $(CHANGE_DIR)/four_state_bad
+FOUR_STATE_GATE_BAD_DIR = $(VARIANT_DIR)/four_state_bad
 FOUR_STATE_GATE_BAD     = $(FOUR_STATE_GATE_BAD_DIR)/$(DESIGN).v
 
 four-state-gate-fails:
@@ -813,6 +885,48 @@ bench-1.2: $(CHANGE_DESIGN)
 ci-1.2: bench-1.2 units-1.2 equiv-1.2
 	$(MAKE) --no-print-directory FLOW=$(CHANGE_FLOW) check-route check-clocks scan-shift four-state-gate
 
+
+# ----------------------------------------------------------------------------
+# Release 1.3: the 1.25 GHz grade
+# ----------------------------------------------------------------------------
+
+# The grade takes release 1.2's slot at the top, so its frozen check and its
+# views check compare it with release 1.2's final layout and abstract, which
+# a call of make on release 1.2's build makes where they are missing.
+ifeq ($(FLOW),$(GRADE_FLOW))
+$(RELEASE_FINAL_DEF) $(RELEASE_LEF):
+	$(MAKE) --no-print-directory eco-1.2
+views: $(RELEASE_LEF)
+endif
+
+GRADE_MAKE := $(MAKE) --no-print-directory FLOW=$(GRADE_FLOW)
+
+.PHONY: grade-1g25 views-1g25 signoff-1g25 equiv-1g25 bench-1g25 ci-1g25
+
+# The grade's layout to GDS, and its views beside release 1.2's
+grade-1g25: change-src
+	$(GRADE_MAKE) gds
+
+views-1g25: change-src
+	$(GRADE_MAKE) gds views
+
+# Release 1.2 and the grade are independent builds until the views check, so
+# they run side by side, each at its own pinned thread count.
+signoff-1g25: change-src
+	$(MAKE) --no-print-directory -j 2 eco-1.2 grade-1g25
+	$(GRADE_MAKE) signoff
+
+equiv-1g25: change-src
+	$(GRADE_MAKE) eco equiv
+
+bench-1g25: change-src
+	signoff run signoff/$(DESIGN)_$(GRADE).toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_$(GRADE)
+
+# What CI runs of the grade: its stages through detailed routing and the ECO,
+# the equivalence of its netlist, and its route, clock, scan and four-state
+# checks
+ci-1g25: equiv-1g25
+	$(GRADE_MAKE) check-route check-clocks scan-shift four-state-gate
 
 # ----------------------------------------------------------------------------
 # Unit benches

@@ -5,6 +5,7 @@
 import argparse
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 import pin_order
@@ -59,11 +60,21 @@ def read_def(path):
 # LEF: macro, pins and obstructions
 # ----------------------------------------------------------------------------
 
+def number_or_word(word):
+    try:
+        return float(word)
+    except ValueError:
+        return word
+
+
 def read_lef(path, design):
+    """SIZE, {pin: {layer: rects}}, OBS {layer: rects} and ORIGIN, FOREIGN, DIRECTION, USE, PORTs"""
     size = None
     pins = {}
     obstructions = {}
+    statements = {"macro": {}, "pins": {}}
     shapes = None
+    pin = None
     layer = None
     in_macro = False
     with open(path) as text:
@@ -79,19 +90,32 @@ def read_lef(path, design):
                 break
             elif words[0] == "SIZE":
                 size = (float(words[1]), float(words[3]))
+            elif words[0] in ("ORIGIN", "FOREIGN") and pin is None:
+                statements["macro"][words[0]] = tuple(number_or_word(word) for word in words[1:])
             elif words[0] == "PIN":
+                if words[1] in pins:
+                    raise ValueError(f"{path}: PIN {words[1]} is given twice")
                 shapes = pins.setdefault(words[1], {})
+                pin = statements["pins"][words[1]] = {"DIRECTION": None, "USE": None, "PORT": []}
+            elif words[0] in ("DIRECTION", "USE") and pin is not None:
+                pin[words[0]] = " ".join(words[1:])
+            elif words[0] == "PORT" and pin is not None:
+                pin["PORT"].append([])
             elif words[0] == "OBS":
                 shapes = obstructions
+                pin = None
             elif words[0] == "LAYER" and shapes is not None:
                 layer = words[1]
             elif words[0] == "RECT" and shapes is not None:
-                shapes.setdefault(layer, []).append(tuple(float(word) for word in words[1:5]))
-            elif words[0] == "POLYGON":
-                raise ValueError(f"{path}: POLYGON shapes are not read by this check")
+                rect = tuple(float(word) for word in words[1:5])
+                shapes.setdefault(layer, []).append(rect)
+                if pin is not None:
+                    pin["PORT"][-1].append((layer, rect))
+            elif words[0] in ("POLYGON", "VIA"):
+                raise ValueError(f"{path}: {words[0]} shapes are not read by this check")
     if not in_macro:
         raise ValueError(f"{path}: no MACRO {design}")
-    return size, pins, obstructions
+    return size, pins, obstructions, statements
 
 
 def covers(rect, area, grid):
@@ -101,7 +125,7 @@ def covers(rect, area, grid):
 
 def check_lef(path, design, die_width, die_height, grid, ports):
     faults = []
-    size, pins, obstructions = read_lef(path, design)
+    size, pins, obstructions, _ = read_lef(path, design)
     if size is None:
         faults.append(f"{path}: MACRO {design} has no SIZE")
     elif abs(size[0] - die_width) > grid / 2 or abs(size[1] - die_height) > grid / 2:
@@ -150,7 +174,7 @@ def pin_place(rect, width, height, grid):
 
 def check_pin_order(path, design, order_path, ports, grid):
     faults = []
-    size, pins, _ = read_lef(path, design)
+    size, pins, _, _ = read_lef(path, design)
     if size is None:
         return [f"{path}: MACRO {design} has no SIZE"]
     order = {entry["port"]: entry for entry in pin_order.load(order_path)}
@@ -196,6 +220,102 @@ def check_pin_order(path, design, order_path, ports, grid):
     print(f"pins     {path.name}: {len(order) - len(absent) - len(misplaced)} of {len(order)} pins "
           f"in the order of {order_path.name}")
     return faults
+
+
+# ----------------------------------------------------------------------------
+# LEF against the abstract of the release it replaces
+# ----------------------------------------------------------------------------
+
+def numbers_text(values):
+    return " ".join(format(value, ".10g") if isinstance(value, float) else value for value in values)
+
+
+def size_text(size):
+    return "none" if size is None else f"{size[0]:.10g} BY {size[1]:.10g}"
+
+
+def shape_text(shape):
+    return f"{shape[0]} ({numbers_text(shape[1])})"
+
+
+def compare_shapes(name, ports, reference_ports):
+    differences = []
+    shapes = Counter(shape for port in ports for shape in port)
+    reference_shapes = Counter(shape for port in reference_ports for shape in port)
+    extra = sorted((shapes - reference_shapes).elements())
+    missing = sorted((reference_shapes - shapes).elements())
+    if len(extra) == len(missing):
+        for shape, reference_shape in zip(extra, missing):
+            differences.append(f"reference pin: {name} shape {shape_text(shape)} differs from the "
+                               f"reference's {shape_text(reference_shape)}")
+    else:
+        differences += [f"reference pin: {name} shape {shape_text(shape)} has no match in the reference"
+                        for shape in extra]
+        differences += [f"reference pin: {name} lacks the reference's shape {shape_text(shape)}"
+                        for shape in missing]
+    grouped = sorted(sorted(port) for port in ports)
+    reference_grouped = sorted(sorted(port) for port in reference_ports)
+    if not differences and grouped != reference_grouped:
+        differences.append(f"reference pin: {name} PORT grouping differs from the reference's "
+                           f"({len(ports)} PORTs against {len(reference_ports)})")
+    return differences
+
+
+def check_reference(path, design, reference_path):
+    try:
+        reference_size, _, _, reference = read_lef(reference_path, design)
+    except (OSError, ValueError) as error:
+        return [f"reference macro: cannot use the reference abstract ({error})"]
+    size, _, _, statements = read_lef(path, design)
+
+    # Macro
+    differences = []
+    if size != reference_size:
+        differences.append(f"reference macro: SIZE {size_text(size)} differs from the "
+                           f"reference's {size_text(reference_size)}")
+    for keyword in ("ORIGIN", "FOREIGN"):
+        value = statements["macro"].get(keyword)
+        reference_value = reference["macro"].get(keyword)
+        if value != reference_value:
+            differences.append(f"reference macro: {keyword} {numbers_text(value or ('none',))} differs "
+                               f"from the reference's {numbers_text(reference_value or ('none',))}")
+
+    # Pin set
+    pins = statements["pins"]
+    reference_pins = reference["pins"]
+    differences += [f"reference pin: {name} of the reference is missing"
+                    for name in reference_pins if name not in pins]
+    differences += [f"reference pin: {name} is not in the reference"
+                    for name in pins if name not in reference_pins]
+
+    # Each pin
+    common = [name for name in reference_pins if name in pins]
+    for name in common:
+        for keyword in ("DIRECTION", "USE"):
+            value = pins[name][keyword]
+            reference_value = reference_pins[name][keyword]
+            if value != reference_value:
+                differences.append(f"reference pin: {name} {keyword} {value or 'none'} differs from the "
+                                   f"reference's {reference_value or 'none'}")
+        differences += compare_shapes(name, pins[name]["PORT"], reference_pins[name]["PORT"])
+
+    # Pin order
+    order = [name for name in pins if name in reference_pins]
+    moved = [position for position, (name, reference_name) in enumerate(zip(order, common))
+             if name != reference_name]
+    if moved:
+        position = moved[0]
+        differences.append(f"reference pin order: {len(moved)} of {len(common)} pins are at another "
+                           f"place, first place {position + 1} holds {order[position]} where the "
+                           f"reference has {common[position]}")
+
+    if differences:
+        plural = "s" if len(differences) > 1 else ""
+        return [f"{path}: {len(differences)} difference{plural} from the reference abstract "
+                f"{reference_path}, each below"] + differences
+    print(f"drop-in  {path.name}: MACRO {design} as in the reference {reference_path}, "
+          f"{len(common)} pins compared")
+    return []
 
 
 # ----------------------------------------------------------------------------
@@ -391,6 +511,7 @@ def main():
     parser.add_argument("--lef", type=Path, help="abstract in place of the folder's")
     parser.add_argument("--slow", type=Path, help="slow model in place of the folder's")
     parser.add_argument("--fast", type=Path, help="fast model in place of the folder's")
+    parser.add_argument("--reference-lef", type=Path, help="abstract of the release this one must replace")
     args = parser.parse_args()
 
     design = args.design
@@ -412,6 +533,8 @@ def main():
     lef_path = args.lef or args.views / f"{design}.lef"
     faults += check_lef(lef_path, design, die_width, die_height, grid, ports)
     faults += check_pin_order(lef_path, design, args.views / f"{design}_pin_order.txt", ports, grid)
+    if args.reference_lef:
+        faults += check_reference(lef_path, design, args.reference_lef)
     for corner in LOOP_CORNERS:
         faults += check_loop_report(args.views / f"{design}_loop_{corner}.rpt")
 
