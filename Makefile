@@ -479,6 +479,31 @@ views-reference-fails: $(VIEWS_REPORT) $(FINAL_DEF) $(RELEASE_LEF)
 	done
 
 # ----------------------------------------------------------------------------
+# Worst path of each class
+# ----------------------------------------------------------------------------
+
+# At SS for setup and FF for hold, on the views' parasitics. In the grade's
+# build, paths-release-1.2-% times release 1.2's layout against the grade's
+# constraints.
+.PHONY: paths paths-release-1.2
+
+PATHS_RUN = $(PNR_RUN) flow/path_classes.tcl
+
+paths: $(VIEWS_DIR)/$(DESIGN)_paths_SS.rpt $(VIEWS_DIR)/$(DESIGN)_paths_FF.rpt
+	@cat $^
+
+$(VIEWS_DIR)/$(DESIGN)_paths_%.rpt: $(VIEWS_DIR)/$(DESIGN)_%.spef flow/path_classes.tcl $(FUNC_SDC)
+	$(call run_stage,paths_$*,PATHS_CORNER=$* PATHS_DB=$(FINAL_DB) PATHS_SPEF=$< PATHS_SDC=$(FUNC_SDC) PATHS_REPORT=$@ $(PATHS_RUN))
+
+paths-release-1.2: $(FLOW)/paths/release_1.2_SS.rpt $(FLOW)/paths/release_1.2_FF.rpt
+	@cat $^
+
+$(FLOW)/paths/release_1.2_%.rpt: $(RELEASE_LEF) flow/path_classes.tcl $(FUNC_SDC)
+	@mkdir -p $(@D)
+	$(call run_stage,paths_release_1.2_$*,PATHS_CORNER=$* PATHS_DB=$(CHANGE_FLOW)/final/$(DESIGN).odb \
+	    PATHS_SPEF=$(CHANGE_FLOW)/views/$(DESIGN)_$*.spef PATHS_SDC=$(FUNC_SDC) PATHS_REPORT=$@ $(PATHS_RUN))
+
+# ----------------------------------------------------------------------------
 # Hold buffers by their loads
 # ----------------------------------------------------------------------------
 
@@ -925,8 +950,8 @@ bench-1g25: change-src
 # What CI runs of the grade: its stages through detailed routing and the ECO,
 # the equivalence of its netlist, and its route, clock, scan and four-state
 # checks
-ci-1g25: equiv-1g25
-	$(GRADE_MAKE) check-route check-clocks scan-shift four-state-gate
+ci-1g25: change-src
+	$(GRADE_MAKE) -k -j 1 eco equiv check-route check-clocks scan-shift four-state-gate
 
 # ----------------------------------------------------------------------------
 # Unit benches
@@ -967,8 +992,26 @@ units-1.2: $(CHANGE_DESIGN)
 model-test:
 	cd model && python3 -m pytest -q
 
-ci: bench units coverage four-state four-state-fails model-test place early eco equiv check-route check-route-fails ci-1.2 \
-    check-clocks check-clocks-fails scan-shift scan-shift-fails check-floorplan check-floorplan-fails cell-report mutants
+# CI runs three independent groups side by side, each in order: the benches,
+# model and mutants; release 1.1's layout and release 1.2's ECO with their
+# checks; and the grade's layout through detailed routing and its ECO stage,
+# with its equivalence and checks. The layouts keep their pinned thread
+# counts, so they give what make gives alone. Each group's output is printed
+# whole when it ends.
+CI_VERIFY := bench units coverage four-state four-state-fails model-test change-src-fails hold-buffers-fails mutants
+CI_LAYOUT := place early eco equiv check-route check-route-fails ci-1.2 check-clocks check-clocks-fails \
+             scan-shift scan-shift-fails check-floorplan check-floorplan-fails cell-report
+
+.PHONY: ci-verify ci-layout
+
+ci: change-src
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=recurse ci-verify ci-layout ci-1g25
+
+ci-verify:
+	$(MAKE) --no-print-directory -k -j 1 $(CI_VERIFY)
+
+ci-layout:
+	$(MAKE) --no-print-directory -k -j 1 $(CI_LAYOUT)
 
 clean:
 	rm -rf $(FLOW) build/signoff/$(DESIGN).early
