@@ -68,7 +68,11 @@ def main():
     if errors:
         sys.exit(f"gds_merge: {errors} faults, no GDS written")
 
-    merged.write(args.out)
+    # No dates in the library and cell headers, so that a build repeats its
+    # GDS byte for byte
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"gds_merge: {args.out}, {merged.cells()} cells")
 
 
