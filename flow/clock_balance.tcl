@@ -18,9 +18,14 @@
 # the first scene past clock_balance_insertion, since the insertion delay has
 # a target of its own.
 #
+# A resized cell's input net is routed again by the ECO, which the trial
+# sizing here cannot see. The cells of the top clock_balance_keep_levels
+# levels keep their sizes, so that the trunk nets keep their wires.
+#
 # Needs clock_report.tcl, the extracted parasitics, and from settings.tcl:
 # clock_balance_cells, clock_balance_spread, clock_balance_offset,
-# clock_balance_insertion, clock_balance_steps and clock_balance_gain.
+# clock_balance_insertion, clock_balance_steps, clock_balance_gain and
+# clock_balance_keep_levels.
 
 # Register clock pins of core_clk, the SRAMs left out
 proc balance_sinks {} {
@@ -66,6 +71,9 @@ proc balance_paths {pins} {
                 if {[[$term getMTerm] getName] in {A CLK}} { set iterm $term }
             }
             if {$iterm eq ""} break
+        }
+        if {$::clock_balance_keep_levels > 0} {
+            set cells [lrange $cells 0 end-$::clock_balance_keep_levels]
         }
         dict set paths $name $cells
     }

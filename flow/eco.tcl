@@ -71,7 +71,16 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 global_route -start_incremental
 
 # The tree's cells are resized first, so that the repair below sees the clock
-# arrivals that the layout keeps.
+# arrivals that the layout keeps. Sizes that the settings give by name come
+# before the search, which moves one step at a time.
+foreach {cell master} $clock_balance_presize {
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} { error "eco: no tree cell $cell to resize" }
+    if {![llength [balance_ladder [[$inst getMaster] getName]]] || $master ni [balance_ladder [[$inst getMaster] getName]]} {
+        error "eco: $cell ([[$inst getMaster] getName]) cannot take $master"
+    }
+    replace_cell $cell $master
+}
 set balanced [balance_clock_tree $out_dir/clock_balance.rpt [dict keys $corners]]
 puts "eco: [llength $balanced] clock tree cells resized"
 
@@ -185,7 +194,7 @@ puts $report "routed_setup_slow_ps     [format %.1f $routed_setup]"
 puts $report "routed_hold_fast_ps      [format %.1f $routed_hold]"
 puts $report "rerouted_nets            $rerouted"
 puts $report "trimmed_hold_buffers     $trimmed"
-puts $report "resized_clock_cells      [llength $balanced]"
+puts $report "resized_clock_cells      [expr {[llength $balanced] + [llength $clock_balance_presize] / 2}]"
 puts $report "antenna_violations       $antenna_count"
 puts $report "router_violations        $drc_count"
 puts $report "setup_wns_slow_ps        [format %.1f [worst_slack -max -corner slow]]"

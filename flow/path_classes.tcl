@@ -39,13 +39,17 @@ set classes [list \
     sram_write     [list -to $macros]]
 
 set delay [expr {$paths_corner eq "FF" ? "min" : "max"}]
+# One line a class, and the full path of each in a second file
 set report [open $::env(PATHS_REPORT) w]
 puts $report "corner $paths_corner, [expr {$delay eq "max" ? "setup" : "hold"}] slack, ps"
+set full_report [file rootname $::env(PATHS_REPORT)]_full.rpt
+file delete $full_report
 foreach {name options} $classes {
     set paths [find_timing_paths {*}$options -path_delay $delay -sort_by_slack -group_path_count 1]
     if {![llength $paths]} { error "path_classes: no path in class $name" }
     set path [lindex $paths 0]
     puts $report [format "%-20s %8.1f  %s -> %s" $name [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    report_checks {*}$options -path_delay $delay -sort_by_slack -fields {fanout cap} -digits 1 >> $full_report
 }
 close $report

@@ -207,6 +207,8 @@ set clock_balance_offset    6
 set clock_balance_insertion 330
 set clock_balance_steps     20
 set clock_balance_gain      0.005
+set clock_balance_keep_levels 0
+set clock_balance_presize   {}
 
 # ----------------------------------------------------------------------------
 # Finish
