@@ -205,3 +205,34 @@ check, listed below with their state.
     enable                                             as the design specification argues in section 11.4.
 25  reset value of u_engine.factor_space stuck at 1    Survivor, argued in the design specification, section 11.4.
 === ================================================== ===============================================================
+
+7. Release 1.2 Findings at the Grade
+====================================
+
+Three findings on release 1.2 were taken up with the grade. Each is listed
+with the run or check that now covers it.
+
+=== ======== ======================================================= =====================================================
+#   Severity Case and finding                                        Fix, covering test or run
+=== ======== ======================================================= =====================================================
+27  medium   The README tied all 3,100 hold buffers to the SRAM      ``scripts/hold_buffer_loads.py`` counts a netlist's
+             clock lead, which fell from 55.8 to 13.7 ps while the   hold buffers by their loads (``make hold-buffers``),
+             count rose only from 2,976 to 3,100.                    and refuses buffers on clock pins (``make
+                                                                     hold-buffers-fails``). On both releases at most
+                                                                     1,275 buffers stand on paths into SRAM inputs, 530
+                                                                     on paths into SRAM inputs alone (run record *Hold
+                                                                     Buffers by Their Loads*). The README and the
+                                                                     specification, section 7, say so.
+28  medium   An empty patch in the ECO's list was skipped without a  Every listed patch must be non-empty, whole by its
+             word, so an emptied ``eco/rtl.patch`` would build       hunk counts (``scripts/check_patch.py``) and apply
+             release 1.1's RTL under release 1.2's name.             without a message. ``make change-src-fails`` shows
+                                                                     the stop on an empty patch and on copies of
+                                                                     ``eco/rtl.patch`` cut inside a line and inside a
+                                                                     hunk. The empty ``eco/design.patch`` is gone. Weak:
+                                                                     a patch cut exactly between two hunks is a smaller
+                                                                     whole patch and passes.
+29  medium   CI was at the whole of its 30-minute aim, with the      ``make ci`` runs three groups side by side (benches
+             grade's flow still to come.                             and mutants, releases 1.1 and 1.2, the grade), each
+                                                                     in order at the pinned thread count; its time is in
+                                                                     the README.
+=== ======== ======================================================= =====================================================

@@ -37,6 +37,7 @@ The main sizes are listed below. Each is derived in the section named.
 Item                           Value          Section
 ============================== ============== =========
 core_clk period                900 ps         6
+core_clk period, release 1.3   800 ps         12
 ring_clk period                10 ns          6
 Ingress packet                 69 beats       3
 Egress packet                  65 beats       3
@@ -508,8 +509,11 @@ The SRAM clock pins are taken from the tree up to 60 ps ahead of the
 registers that drive them, which covers the 50 ps input hold of the macros
 with few delay cells. The read paths gain the lead, and the write and address
 paths lose it, which the write budget above allows for at its full 60 ps.
-Where the lead falls short of 60 ps (section 6.1), hold buffers on the SRAM
-inputs make up the rest.
+Where the lead falls short of 60 ps (section 6.1), the hold repair pads the
+write and address paths instead, on the SRAM input pins or on the logic
+ahead of them. These are a minority of the layout's hold buffers, most of
+which pad scan links and the ingress data inputs, as the run record *Hold
+Buffers by Their Loads* counts.
 
 7.1 Insertion delay and port registers
 --------------------------------------
@@ -1067,3 +1071,259 @@ registers, and stay listed as survivors.
   The flag is read only when an engine item starts, which cannot happen in
   reset or in the first cycle after it, and is written before any item can
   start.
+
+12. Release 1.3, the 1.25 GHz Grade
+===================================
+
+Release 1.3 is a speed grade of release 1.2. The RTL of release 1.2, the
+DEPENDENT counter included, is laid out anew from synthesis with core_clk at
+800 ps (1.25 GHz), timed at SS 0.63 V 100 C with hold at FF, on the same die
+and with the same macros, pins and pin order. Function, registers and cycle
+counts are those of release 1.2, so one systematic packet every 69 cycles
+carries 148 Gb/s of payload, and the release latency stays 6 cycles
+(4.8 ns). The grade has its own functional constraints and a settings file
+that sets again only what differs from release 1.1's settings. Mode shift,
+ring_clk and the clock uncertainties are unchanged, and the port budgets
+keep their shares of the period, as listed below.
+
+=============================== ================ ================
+Item                            Release 1.2      Release 1.3
+=============================== ================ ================
+core_clk period                 900 ps           800 ps
+Ingress input and output delay  585 ps (65%)     520 ps
+Egress input and output delay   360 ps (40%)     320 ps
+Scan ports in mode func         405 ps (45%)     360 ps
+Reset and crossing wire bound   900 ps           800 ps
+=============================== ================ ================
+
+12.1 Release 1.2 at 800 ps
+--------------------------
+
+Release 1.2's final layout, timed on its own extracted parasitics against
+the grade's constraints (run record *Release 1.2's Layout Timed at
+800 ps*), misses 800 ps by 76 ps. A path between registers loses exactly
+100 ps, an ingress path 35 ps and an egress path 60 ps. The flow's timer
+read release 1.2's worst setup path at +24.0 ps where the sign-off read
++35.5 ps, so these figures are the more pessimistic ones. The table gives
+the worst path of each class and the items that hold it.
+
+=================================== ======== ======== ========================================
+Path                                900 ps   800 ps   Main items at SS
+=================================== ======== ======== ========================================
+window control, idle count compare  +24.0    -76.0    19 RVT and LVT stages, 695 ps
+eliminator, residual to factor      +42.3    -57.7    four hold buffers, 178 ps
+SRAM write and address (estimate)   +93.5    -6.5     crossbar mux 491 ps, hold buffer 70 ps
+eliminator, factor to residual      +100.3   +0.3     three FAx1 sum stages, 280 ps
+s_axis_tready                       +38.1    +3.1     three inverters after the flop, 82 ps
+ingress pin to boundary register    +39.7    +4.7     four hold buffers, 156 ps
+SRAM read (estimate)                +121.3   +21.3    byte select in five RVT stages, 471 ps
+m_axis_tready                       +111.5   +51.5    fan-out to 148 loads, 161 ps
+hold at FF, a scan link             +7.6     +7.6     independent of the period
+=================================== ======== ======== ========================================
+
+12.2 Causes
+-----------
+
+Each cause below was traced in the reports before the setting that
+addresses it was changed, in the order in which the grade's runs met
+them.
+
+1. Synthesis for 900 ps. Release 1.2's netlist was sized for 900 ps, with
+   an idle compare of 19 stages and RVT full adders in the loop's sums. The
+   grade synthesizes with its own constraints (71,324 cells, run
+   grade_first). After placement the idle compare is no longer among the
+   worst endpoints, and the worst ones, in the eliminator behind the
+   residual register, keep +40.9 ps with ideal clocks.
+2. Detours over the bank strip. With a quarter of every layer held back,
+   the incremental route after the repair on global routes detoured the
+   banks' write-data nets around an overflow over the strip, and setup fell
+   from -13.5 to -128.8 ps (run grade_first). The grade holds back a
+   quarter of M2 and M3 and a tenth of M4 to M7, which gave 23 edges over
+   capacity and -17.9 ps at global route, and detailed routing ended with
+   no violation and +3.9 ps on extracted wires (run grade_second). The
+   60 ps gate for detailed routing stays, since the gap between global and
+   extracted timing comes from the wires, not from the period.
+3. The tree's trunk in the ECO. The sizing of the routed tree (section 6.1)
+   resized a load of the root buffer, and the ECO's routing of the root net
+   then delayed every register by about 12 ps, so the mean insertion delay
+   came out at 337.2 ps where the sizing had left 325.5 ps (run
+   grade_second). In the grade, the root, its loads and theirs keep their
+   sizes.
+4. Hold buffers. The repair on global routes reads the clock wires late and
+   pads for it. Of release 1.2's 3,100 hold buffers, 739 feed both the row
+   memory's write data and eliminator registers (run record *Hold Buffers
+   by Their Loads*), and four of them sit behind the residual register,
+   ahead of its fan-out, in the loop. The grade keeps the hold margins and
+   the ECO's trim of the input ports unchanged, and its loop report gives
+   the loop with whatever hold buffers the repair left.
+5. The SRAM clock lead. The tap of the SRAM tree aims at 60 ps over the
+   registers that drive the SRAMs, at the tree stage. The clock report of
+   the routed layout gives the lead over the mean of all registers, 13.7 ps
+   at SS and 4.7 ps at FF in run signoff_fifth, and the registers that
+   drive the SRAMs sit about 39 ps later than that mean in the grade's
+   layout, so a write path loses about 39 ps plus the report's lead. The
+   grade keeps the tap, and its write paths are timed with the lead that
+   its routed layout reaches.
+
+12.3 Timing Budget
+------------------
+
+The budget is that of section 7 at 800 ps, for SS with 5% OCV from the flop
+clock pin. Where the grade keeps release 1.2's structure the make-up is
+that of release 1.2's path, with its derate, and where it changes the cells
+the figure is a budget. Paths through an SRAM are estimates.
+
+======================================= ======================================================= ==========
+Path                                    Make-up (ps)                                            Total
+======================================= ======================================================= ==========
+eliminator, factor to residual          clock-to-q 106, broadcast 230, AND-OR and three sum     660 of 800
+                                        stages 240 (SLVT, 376 in RVT), setup 40, uncertainty
+                                        25, clock 20
+eliminator, residual to factor          clock-to-q 114, select 290, multiply and XOR 200,       675 of 800
+                                        setup 30, uncertainty 25, clock 16
+ingress pin to first flop               800 - 520 - 25 - 21 setup, section 12.4                 234
+s_axis_tready                           800 - 520 - 25 - 90 clock-to-q - 33 (0.1 L) - 10        about 120
+                                        offset, for one inverter, the port buffer and its wire
+SRAM read                               800 - 240 clock-to-output (typical view, 10% derate)    about 490
+                                        - 25 - 25 setup - 18 clock, for the byte select
+SRAM write and address                  800 - 14 lead reached - 25 - 61 setup (55 with 10%      about 500
+                                        derate) - 126 clock-to-q and derate - 70 hold buffer,
+                                        for the crossbar write mux and its wires
+m_axis_tready                           800 - 320 - 25 - 21 setup - 34 derate on the clock      about 390
+                                        - 10 offset, section 12.4
+window control compares                 800 - 107 clock-to-q - 32 setup - 25 - 17 clock         about 620
+======================================= ======================================================= ==========
+
+Release 1.2's cells spend 471 ps on the byte select, 491 ps on the write mux
+and 695 ps on the idle compare. SLVT brings the first two to about 290 and
+320 ps (section 12.5), and synthesis at 800 ps rebuilds the compare. Both
+loop halves then keep more than 100 ps. Hold at FF keeps release 1.2's
+margins (5 ps at placement and tree, 3 ps in the ECO) and does not depend on
+the period, but each ps of hold delay at FF still costs about 2.5 ps at SS.
+
+12.4 Clock Targets
+------------------
+
+The port budgets count from the mean clock arrival at the registers, as in
+section 7.1. At SS the ingress window is 800 - 520 - 25 - 21 (setup) =
+234 ps, 35 ps less than at 900 ps. It holds the input buffer and its wire
+(about 44 ps, 15 ps at FF), 0.1 L at SS, the offset, and the hold delay
+beyond what the input buffer gives.
+
+Section 7.1 gave 0.1 L an eighth of the window. At 234 ps that would allow
+an L of 290 ps, shorter than any tree of this floorplan has reached (319.4
+to 378.4 ps in the run record *Clock Tree and ECO Runs on the 2:1 Die*).
+The grade keeps the targets of section 7.1, so 0.1 L takes 34 ps, a
+seventh of the window, and the window keeps
+234 - 44 - 34 - 35 - 2.5 x (5 + 8 + 19 - 15) = about 78 ps of margin when
+the hold delay is exactly what FF needs, against 113 ps at 900 ps.
+
+=============================== =============== =============================================
+Target                          Value           Reason
+=============================== =============== =============================================
+Insertion delay of the          at most 340 ps  0.1 L takes 34 ps, a seventh of the ingress
+registers at SS                                 window, and about 19 ps of hold delay at FF
+Mean offset of each port        within +-10 ps  an offset early at SS and late at FF costs
+register group from the mean    at SS and FF    10 + 2.5 x 10 = 35 ps of the window at most
+Register skew, the largest      at most 30 ps   the tree's bound, seen as hold delay by short
+less the smallest register      at SS and FF    paths and scan links
+latency
+=============================== =============== =============================================
+
+The clock report of the ECO stage measures them, as for release 1.1, and
+``scripts/check_clocks.py`` holds the grade's layout to them.
+
+12.5 Vt Plan
+------------
+
+SLVT may be at most 25% of the cells, about 21,000 of the 84,000 that
+release 1.2 places. Flops, clock buffers and clock gates stay RVT (section
+8). Hold buffers are better in RVT, which gives more delay per cell and
+leaks about a ninetieth as much, but the hold repair may pick any Vt, and
+the grade's routed layout holds a few SLVT hold buffers. At SS an SLVT cell of the loop's kinds (FAx1,
+XOR2x2, AO332x1, OR5x1) takes about 0.61 of the RVT delay, and an LVT cell
+about 0.75. Synthesis maps the logic to all three Vt by slack, and the
+repairs swap Vt by slack too, so no cell is assigned a Vt by name. The
+table gives where SLVT pays, in order, with the cell counts of the placed
+netlist of run grade_first and a budget for each line.
+
+===== ============================================== ================================ ==========
+Order Cells                                          In run grade_first               SLVT
+===== ============================================== ================================ ==========
+1     eliminator loop: AND-OR and three sum stages   1,780 FAx1, 1,914 XOR and XNOR,  6,000
+      of the 512 residual bits, factor broadcast,    2,206 AND-OR in the eliminator
+      column select and factor multiply
+2     crossbar write data, address and enables at    6,558 in the cones of the        4,000
+      the macro inputs, last stages first            macros' inputs
+3     byte select and read rotation behind the       291 in the cone of the row       1,000
+      macros                                         byte register
+4     repair buffers on the banks' write-data nets,  not counted                      1,000
+      port buffers
+5     repair of the paths left short (window         not counted                      up to
+      control compares, ECO)                                                          4,800
+===== ============================================== ================================ ==========
+
+The budget stops at 16,800 cells (20%), about 4,200 under the limit that
+the sign-off checks. Release 1.2 uses 4.2% (3,542 cells), and the placement
+of run grade_first 5.5% (4,404), so the grade is expected to stay far under
+the budget.
+
+12.6 Power
+----------
+
+The sign-off measures power at TT with the workload at the functional
+periods, 117.77 mW for release 1.2 (run signoff_eco_third). At 1.25 GHz the
+same workload raises dynamic power by 12.5%, while the SRAM power that the
+limits state (16 x 2.0 mW + 2 x 1.2 mW) and the macros' leakage stay fixed.
+The make-up is that of the workload script on release 1.1's layout (*RLNC
+Decoder Partition: Integration Notes*, section 6), with the SRAM share split
+by the macros' Liberty (1.345 pJ per clock edge, 128.9 uW of leakage). Every
+figure rests on the typical-only SRAM views and is an estimate.
+
+====================================== ============ =========== ============
+Group                                  Release 1.1  Scales with Release 1.3
+====================================== ============ =========== ============
+Registers, logic and clock tree        25.69 mW     frequency   28.90 mW
+SRAM clock and pins, from Liberty      55.66 mW     frequency   62.62 mW
+SRAM leakage, from Liberty             2.32 mW      fixed       2.32 mW
+SRAM power stated in the limits        34.40 mW     fixed       34.40 mW
+Cell leakage at TT                     0.07 mW      SLVT share  0.30 mW
+Total                                  118.14 mW                128.54 mW
+====================================== ============ =========== ============
+
+Applied to release 1.2's 117.77 mW, the growth of 10.4 mW gives about
+128.2 mW, 9% more, two thirds of it in the macros' clock energy. The static
+drop grows with the power, from 0.68% and 0.61% to about 0.74% and 0.66%.
+By the Liberty tables over release 1.2's final netlist, its cells leak
+0.07 mW at TT and 0.57 mW at SS 100 C, where an RVT cell leaks about 14
+times and an SLVT cell about 6 times its TT figure. With the 21,000 SLVT
+cells that the limit allows, they would leak about 0.3 mW at TT and 2.1 mW
+at SS. The macros have no SS view, so their leakage there is not known.
+
+12.7 Drop-in and the Earlier Releases
+-------------------------------------
+
+Release 1.3 takes release 1.2's slot at the top, so nothing at its boundary
+changes. The grade's settings file sets no floorplan, pin, macro, power grid
+or scan setting again, so the die, the 18 macros, the pin order of section
+8.1 with its pin shapes (0.024 x 0.384 um) and the M7 supply pins are those
+of release 1.1. Three checks hold the grade to that.
+
+* The sign-off configuration of release 1.3 holds the grade's limits, with a
+  [frozen] table on release 1.2's final layout that keeps ports, pins, pin
+  order and outline. Placement and clock tree are not kept, since the grade
+  lays them out anew.
+* The view check compares the grade's abstract with release 1.2's pin for
+  pin (name, direction, use, layer and rectangle) and in size, and must
+  refuse a pin moved by 2 nm, a missing pin and a taller outline.
+* Equivalence proves the grade's routed netlist equal to release 1.2's
+  patched RTL, and the grade runs release 1.2's bench, whose cycle counts
+  hold at any period.
+
+Releases 1.1 and 1.2 stay byte for byte as signed off. The grade builds in
+a folder of its own, and a variant's settings are read only when a build
+names them. After the grade's changes, a build of each earlier release from
+an empty build folder gives its databases, netlists and views byte for byte
+as a build of commit 7e84448 does, and its GDS too apart from the dates
+that the GDS of that commit carried in its headers. Their sign-off
+configurations, limits and constraints stay as they are.

@@ -28,3 +28,5 @@ signoff_port_buffer,bed4da7,signoff (stopped),27.5,0.0,8.1,0,,12513.6,82439
 signoff_fourth,aa55963,signoff,39.7,0.0,12.2,0,0,12607.2,83125
 cts_closure_i,a765ddf,eco,28.5,0.0,7.6,0,0,12607.5,83131
 signoff_fifth,a765ddf,signoff,36.6,0.0,7.8,0,0,12607.5,83131
+grade_first,81df664,route (global),-128.8,,5.8,4837,,,
+grade_second,3f13374,eco,7.7,0.0,10.3,0,0,12929.1,85052
