@@ -19,6 +19,15 @@ def   = "$layout/rlnc_decoder.def"
 gds   = "$layout/rlnc_decoder.gds"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The bench runs core_clk at release 1.2's 900 ps unless a run names its
+# period, so the workload that gives the grade's power runs at 800 ps.
+[power]
+workload = "test=workload +period_ns=0.8"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
