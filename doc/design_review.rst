@@ -236,3 +236,49 @@ with the run or check that now covers it.
                                                                      in order at the pinned thread count; its time is in
                                                                      the README.
 === ======== ======================================================= =====================================================
+
+8. Release 1.3 Review
+=====================
+
+Section 12 of the design specification was reviewed against the
+requirements, both limits files, the grade's reports and the records by
+working the cases below through it. Each finding is listed with its fix
+and the run or check that covers it, or as open.
+
+=== ======== ======================================================= =====================================================
+#   Severity Case and finding                                        Fix, covering test or run
+=== ======== ======================================================= =====================================================
+30  high     The loop at SS after routing: residual to factor kept   Section 12.3 gives the routed figures of run
+             +23.2 ps and factor to residual +76.8 ps, against the   grade_third (+28.7 and +76.8 ps, views' parasitics,
+             "more than 100 ps" of the budget. Hold buffers for the  ``make paths``) and the hold buffers on the loop.
+             row memory's write data sit behind the residual         Open: no stage moves those hold buffers after the
+             register, and the sums stayed RVT.                      split, and the loop report is not a gate.
+31  high     The ingress margin of 78 ps leaves out the ECO's trim,  Section 12.4 counts the trim's allowance (about
+             which stops at 23 ps of hold at FF, about 57 ps at SS.  20 ps left) and gives the reached figures.
+                                                                     Open: the grade keeps release 1.1's trim margin.
+32  high     The grade's layout missed the 30 ps spread at SS       The tree sizing keeps the trunk's sizes and the grade
+             (34.0 ps, run grade_second), and section 12 did not     sets named sizes first (section 12.2, item 3). Run
+             say so.                                                 grade_third: 29.3 and 25.1 ps, insertion delay
+                                                                     325.1 ps, ``make check-clocks`` passes.
+33  medium   The SRAM write budget took the lead over the mean of    Section 12.2, item 5, and 12.3 give the lead over the
+             all registers; a write path loses the lead over its     launching register of the worst write path (71 ps
+             own launching register (about 39 ps more).              before reconvergence) and the routed SRAM slacks as
+                                                                     estimates.
+34  medium   Figures cited from runs without a record: run           Records *Grade at 800 ps, Second Attempt* and
+             grade_second, the make-up of the table in 12.1, and     *Release 1.2's Layout Timed at 800 ps* (with the full
+             the rebuild of the earlier releases.                    paths of ``make paths-release-1.2``), rows in
+                                                                     runs/runs.csv, and the rebuild's record in the
+                                                                     README.
+35  medium   The ECO's port slacks take the mean-arrival reference   Open. The flow's reports read the port paths up to
+             when the constraints are read, before the tree sizing   12.6 ps pessimistic in run grade_second (2 ps with
+             and its routing moved the mean by 12.6 ps.              the trunk kept); the sign-off reads the constraints
+                                                                     on the final layout.
+36  low      "Hold buffers stay RVT" is not kept by the flow, and    Section 12.5 drops the claim and quotes the routed
+             the SLVT share quoted was placement's.                  share.
+37  low      The power at the top (eight channels, the repair        Section 12.6 adds both, as estimates, and names the
+             stretch) was not given, and the drops named no rail.    rails.
+38  low      "Byte for byte as signed off" did not hold for the      Section 12.7 says the GDS now carries no dates, and
+             GDS, whose headers carried dates.                       the README names the rebuild and its comparison.
+39  low      Wording of section 12.2 on the order of the fixes and   Reworded.
+             on the worst endpoints after placement.
+=== ======== ======================================================= =====================================================

@@ -1148,7 +1148,12 @@ them.
    then delayed every register by about 12 ps, so the mean insertion delay
    came out at 337.2 ps where the sizing had left 325.5 ps (run
    grade_second). In the grade, the root, its loads and theirs keep their
-   sizes.
+   sizes. The sizing then stopped at a spread of 32 ps, since twelve leaves
+   of the east branch shared the earliest latency and no single step moved
+   them, so the grade sets smaller sizes on that branch's two sub-trunk
+   buffers and on two early west leaves before the search. Run grade_third
+   keeps a spread of 29.3 ps at SS and 25.1 ps at FF, a mean of 325.1 ps
+   and every port group within 6.4 ps.
 4. Hold buffers. The repair on global routes reads the clock wires late and
    pads for it. Of release 1.2's 3,100 hold buffers, 739 feed both the row
    memory's write data and eliminator registers (run record *Hold Buffers
@@ -1195,11 +1200,19 @@ window control compares                 800 - 107 clock-to-q - 32 setup - 25 - 1
 ======================================= ======================================================= ==========
 
 Release 1.2's cells spend 471 ps on the byte select, 491 ps on the write mux
-and 695 ps on the idle compare. SLVT brings the first two to about 290 and
-320 ps (section 12.5), and synthesis at 800 ps rebuilds the compare. Both
-loop halves then keep more than 100 ps. Hold at FF keeps release 1.2's
-margins (5 ps at placement and tree, 3 ps in the ECO) and does not depend on
-the period, but each ps of hold delay at FF still costs about 2.5 ps at SS.
+and 695 ps on the idle compare. The grade's routed layout (run grade_third,
+its views' parasitics) keeps less than this budget on the loop. Synthesis
+at 800 ps left the sums of the factor-to-residual half in RVT (FAx1 and
+XNOR2x2, about 300 ps), so that half keeps +76.8 ps at SS, and the
+residual-to-factor half keeps +28.7 ps behind three hold buffers (91 ps
+at SS) that pad the row memory's write data. The SRAM paths keep +67.7 ps
+(read) and +35.9 ps (write and address), estimates on the typical-only
+views. A write path loses the lead of its own launching register, which
+sits later than the mean: ``u_engine.active[0]`` is clocked 367.2 ps
+after the edge and bank 0 296.4 ps, 71 ps apart before reconvergence.
+Hold at FF keeps release 1.2's margins (5 ps at placement and tree, 3 ps
+in the ECO) and does not depend on the period, but each ps of hold delay
+at FF still costs about 2.5 ps at SS.
 
 12.4 Clock Targets
 ------------------
@@ -1216,7 +1229,12 @@ to 378.4 ps in the run record *Clock Tree and ECO Runs on the 2:1 Die*).
 The grade keeps the targets of section 7.1, so 0.1 L takes 34 ps, a
 seventh of the window, and the window keeps
 234 - 44 - 34 - 35 - 2.5 x (5 + 8 + 19 - 15) = about 78 ps of margin when
-the hold delay is exactly what FF needs, against 113 ps at 900 ps.
+the hold delay is exactly what FF needs, against 113 ps at 900 ps. The
+ECO's trim of the input ports stops while hold at FF keeps 23 ps, which
+can cost up to 2.5 x 23 = 57 ps of that margin at SS, so the grade's
+ingress paths keep about 20 ps at the least. Its layout keeps +13.0 ps
+of setup at SS and +13.4 ps of hold at FF on the ingress inputs (run
+grade_third).
 
 =============================== =============== =============================================
 Target                          Value           Reason
@@ -1264,9 +1282,9 @@ Order Cells                                          In run grade_first         
 ===== ============================================== ================================ ==========
 
 The budget stops at 16,800 cells (20%), about 4,200 under the limit that
-the sign-off checks. Release 1.2 uses 4.2% (3,542 cells), and the placement
-of run grade_first 5.5% (4,404), so the grade is expected to stay far under
-the budget.
+the sign-off checks. Release 1.2 uses 4.2% (3,542 cells), the placement of
+run grade_first 5.5% (4,404), and the routed layout of run grade_second
+8.6% (7,344 of 85,052).
 
 12.6 Power
 ----------
@@ -1293,12 +1311,17 @@ Total                                  118.14 mW                128.54 mW
 
 Applied to release 1.2's 117.77 mW, the growth of 10.4 mW gives about
 128.2 mW, 9% more, two thirds of it in the macros' clock energy. The static
-drop grows with the power, from 0.68% and 0.61% to about 0.74% and 0.66%.
+drop grows with the power, from 0.68% (VSS) and 0.61% (VDD) to about
+0.74% and 0.66%.
 By the Liberty tables over release 1.2's final netlist, its cells leak
 0.07 mW at TT and 0.57 mW at SS 100 C, where an RVT cell leaks about 14
 times and an SLVT cell about 6 times its TT figure. With the 21,000 SLVT
 cells that the limit allows, they would leak about 0.3 mW at TT and 2.1 mW
 at SS. The macros have no SS view, so their leakage there is not known.
+At the top, eight channels of the grade draw about 83 mW more than eight
+of release 1.2, and the workload's back-substitution stretch, which the
+integration notes size the top's grid for, rises from 119.99 mW to about
+130.6 mW. Each of these is an estimate.
 
 12.7 Drop-in and the Earlier Releases
 -------------------------------------

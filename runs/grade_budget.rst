@@ -30,3 +30,16 @@ residual register. The sign-off's own timing of the same layout read
 +35.5 ps at 900 ps where this session reads +24.0 ps, so the figures here
 are the more pessimistic. The SRAM paths rest on the typical-only views
 and are estimates.
+
+The same command writes the full path of each class beside its table. At
+SS the idle compare runs 694.9 ps from the counter's QN (456.3 ps) to
+``idle_reached`` (1,151.2 ps) through 19 cells, and the worst
+residual-to-factor path starts with four hold buffers::
+
+    u_eliminator.residual[332]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)   114.4   461.1
+    hold18355/Y (BUFx4_ASAP7_75t_R)                              61.2   522.3
+    hold18356/Y (BUFx4_ASAP7_75t_R)                              41.9   564.2
+    hold20735/Y (BUFx4_ASAP7_75t_R)                              41.9   606.1
+    hold21985/Y (BUFx2_ASAP7_75t_R)                              33.4   639.5
+    u_eliminator.factor[4]$_SDFF_PP0_/D                                1133.7
+    slack (VIOLATED)                                                    -57.7
