@@ -464,3 +464,37 @@ The figures below rest on them and are estimates.
 * The SRAM share of the power (section 6).
 * The static IR drop, whose SRAM currents come from that power, and the
   figures of the back-substitution stretch.
+
+9. Release 1.3, the 1.25 GHz Grade
+==================================
+
+Release 1.3 is delivered in release 1.2's slot: the same outline, 18
+macros, pins, pin order, pin shapes and M7 supply pins, and the same
+ports, registers and cycle counts. Its sign-off holds ports, pins, pin
+order and outline to release 1.2's final layout, and its views check
+compares its abstract with release 1.2's pin for pin. The figures below
+come from run signoff_grade_second and from the ECO stage of run grade_third,
+whose layout it signed off.
+
+``make views-1g25`` writes the same views as section 1 into
+``build/1g25/flow/views/``, from the grade's constraints. The top changes
+only what follows from the period.
+
+=============================== ==================== ====================
+Item                            Release 1.2          Release 1.3
+=============================== ==================== ====================
+core_clk period                 900 ps               800 ps
+Ingress input and output delay  585 ps               520 ps
+Egress input and output delay   360 ps               320 ps
+Register mean insertion, SS     324.4 ps             325.1 ps
+Register mean insertion, FF     177.9 ps             176.6 ps
+SRAM clock pins, mean, SS       310.6 ps             314.8 ps
+Power at the workload           117.77 mW            128.09 mW
+Drop of the block, VDD and VSS  0.61%, 0.68%         0.76%, 0.74%
+=============================== ==================== ====================
+
+The top tree delivers core_clk to the pin earlier than to the top's
+registers by the block's register mean, as in section 4.1. The power and
+the drop are estimates on the typical-only SRAM views, and the drop left
+to the top's grid is 3% less the block's own at each rail. Eight channels
+of the grade draw about 83 mW more than eight of release 1.2.

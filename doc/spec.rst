@@ -1233,8 +1233,10 @@ the hold delay is exactly what FF needs, against 113 ps at 900 ps. The
 ECO's trim of the input ports stops while hold at FF keeps 23 ps, which
 can cost up to 2.5 x 23 = 57 ps of that margin at SS, so the grade's
 ingress paths keep about 20 ps at the least. Its layout keeps +13.0 ps
-of setup at SS and +13.4 ps of hold at FF on the ingress inputs (run
-grade_third).
+of setup at SS and +13.4 ps of hold at FF on the ingress inputs by the
+flow's timer (run grade_third), and the sign-off reads +0.95 ps of setup
+on ``s_axis_tlast`` (run signoff_grade_second), whose reference, the mean
+clock arrival, it takes on the final layout.
 
 =============================== =============== =============================================
 Target                          Value           Reason
