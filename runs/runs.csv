@@ -30,3 +30,5 @@ cts_closure_i,a765ddf,eco,28.5,0.0,7.6,0,0,12607.5,83131
 signoff_fifth,a765ddf,signoff,36.6,0.0,7.8,0,0,12607.5,83131
 grade_first,81df664,route (global),-128.8,,5.8,4837,,,
 grade_second,3f13374,eco,7.7,0.0,10.3,0,0,12929.1,85052
+grade_third,d9d5454,eco,10.2,0.0,10.3,0,0,12684.7,84973
+signoff_grade_second,a9bca51,signoff,0.95,0.0,10.8,0,0,12684.7,84973
