@@ -24,6 +24,13 @@ PNR_RUN         = $(PNR) -exit -no_splash -no_init -threads $(THREADS)
 # Pictures come from OpenROAD itself, which reads the DEF.
 PICTURE_RUN     = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads $(THREADS)
 
+# The ECO of release 1.4 times OpenROAD's own extraction of its DEF, which
+# the sign-off reads: laypnr's extraction reads the clock tree 1.6% faster.
+# laypnr's timer also takes the inputs of a gate that carry one signal as
+# switching together, where the sign-off's takes them one by one.
+export EXTRACT_RUN     = openroad -exit -no_splash -no_init -threads $(THREADS)
+export ECO_TIMING_HOOK = tools/eco_timing_hook.tcl
+
 # ----------------------------------------------------------------------------
 # Simulation (poppy)
 # ----------------------------------------------------------------------------
