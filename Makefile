@@ -25,14 +25,23 @@ GRADE      := 1g25
 GRADE_DIR  := build/$(GRADE)
 GRADE_FLOW := $(GRADE_DIR)/flow
 
+# Release 1.4, the grade's tape-out layout with spare cells and decap, is
+# built as the grade is, in build/tapeout/flow, with a settings file that
+# starts from the grade's.
+TAPEOUT      := tapeout
+TAPEOUT_DIR  := build/$(TAPEOUT)
+TAPEOUT_FLOW := $(TAPEOUT_DIR)/flow
+
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SETTINGS := flow/settings.tcl
 export FLOW_SETTINGS :=
 
 # Release 1.2's final layout and abstract, which the grade's drop-in checks
-# compare it with
+# compare it with, and release 1.3's, which release 1.4's compare it with
 RELEASE_FINAL_DEF := $(CHANGE_FLOW)/final/$(DESIGN).def
 RELEASE_LEF       := $(CHANGE_FLOW)/views/$(DESIGN).lef
+GRADE_FINAL_DEF   := $(GRADE_FLOW)/final/$(DESIGN).def
+GRADE_LEF         := $(GRADE_FLOW)/views/$(DESIGN).lef
 
 ifeq ($(FLOW),$(CHANGE_FLOW))
 CONFIG      := signoff/$(DESIGN)_$(CHANGE).toml
@@ -45,6 +54,13 @@ LAYOUT_PNG  := runs/layout_release_1.3.png
 FUNC_SDC    := constraints/$(DESIGN)_$(GRADE).func.sdc
 SETTINGS    := flow/settings.tcl flow/settings_$(GRADE).tcl
 FLOW_SETTINGS := flow/settings_$(GRADE).tcl
+else ifeq ($(FLOW),$(TAPEOUT_FLOW))
+CONFIG      := signoff/$(DESIGN)_$(TAPEOUT).toml
+DESIGN_JSON := $(CHANGE_SRC)/design.json
+LAYOUT_PNG  := runs/layout_release_1.4.png
+FUNC_SDC    := constraints/$(DESIGN)_$(GRADE).func.sdc
+SETTINGS    := flow/settings.tcl flow/settings_$(GRADE).tcl flow/settings_$(TAPEOUT).tcl
+FLOW_SETTINGS := flow/settings_$(TAPEOUT).tcl
 else
 CONFIG      := signoff/$(DESIGN).toml
 DESIGN_JSON := design.json
@@ -142,7 +158,7 @@ gds: $(FINAL_GDS)
 ifneq ($(FLOW),$(CHANGE_FLOW))
 
 # The grade's RTL is release 1.2's patched copy, made first.
-ifeq ($(FLOW),$(GRADE_FLOW))
+ifneq ($(filter $(FLOW),$(GRADE_FLOW) $(TAPEOUT_FLOW)),)
 $(FLOW)/synth.key: $(DESIGN_JSON)
 endif
 
@@ -175,7 +191,7 @@ $(SCAN_DB): $(FLOW)/scan.key
 	$(call run_stage,scan,$(PNR_RUN) flow/scan_swap.tcl)
 
 $(FLOW)/place.key: $(SCAN_DB) FORCE
-	$(call stamp,$(SCAN_DB) flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC) tools/tools.mk)
+	$(call stamp,$(SCAN_DB) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(SETTINGS) $(SDC) tools/tools.mk)
 $(PLACE_DB): $(FLOW)/place.key
 	$(call run_stage,place,$(PNR_RUN) flow/place.tcl)
 	@cat $(FLOW)/place/place.rpt
@@ -189,7 +205,7 @@ $(CTS_DB): $(FLOW)/cts.key
 	@cat $(FLOW)/cts/cts.rpt
 
 $(FLOW)/route.key: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) flow/route.tcl flow/clock_report.tcl flow/scan_hold.tcl flow/sram_tap.tcl $(SETTINGS) $(SDC) tools/tools.mk)
+	$(call stamp,$(CTS_DB) flow/route.tcl flow/clock_report.tcl flow/scan_hold.tcl flow/sram_tap.tcl flow/decap.tcl $(SETTINGS) $(SDC) tools/tools.mk)
 $(ROUTE_DB): $(FLOW)/route.key
 	$(call run_stage,route,$(PNR_RUN) flow/route.tcl)
 	@cat $(FLOW)/route/route.rpt
@@ -197,13 +213,16 @@ $(ROUTE_DB): $(FLOW)/route.key
 # The last repair, on extracted wires, with only the nets it changes routed
 # again
 $(FLOW)/eco.key: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/eco.tcl flow/clock_report.tcl flow/clock_balance.tcl flow/scan_hold.tcl $(SETTINGS) $(SDC) tools/tools.mk)
+	$(call stamp,$(ROUTE_DB) flow/eco.tcl flow/clock_report.tcl flow/clock_balance.tcl flow/scan_hold.tcl flow/port_budgets.tcl flow/extract_spef.tcl $(SETTINGS) $(SDC) tools/tools.mk tools/eco_timing_hook.tcl)
 $(ECO_DB): $(FLOW)/eco.key
 	$(call run_stage,eco,$(PNR_RUN) flow/eco.tcl)
 	@cat $(FLOW)/eco/eco.rpt
 
 $(ROUTE_NET): $(ROUTE_DB)
 $(ECO_NET): $(ECO_DB)
+
+# The DEF that the ECO's sign-off timing extracts, release 1.4's only
+$(FLOW)/eco/$(DESIGN)_final.def: $(ECO_DB)
 
 endif
 
@@ -367,8 +386,14 @@ LINK_REPORTS := $(foreach corner,SS FF,$(VIEWS_DIR)/$(DESIGN)_scan_links_$(corne
 # The grade's abstract must equal release 1.2's pin for pin.
 VIEWS_CHECK  := python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DEF) \
                     --clock core_clk --clock ring_clk --untimed scan_en
+# Release 1.4's must equal release 1.3's.
 ifeq ($(FLOW),$(GRADE_FLOW))
-VIEWS_CHECK  += --reference-lef $(RELEASE_LEF)
+REFERENCE_LEF := $(RELEASE_LEF)
+else ifeq ($(FLOW),$(TAPEOUT_FLOW))
+REFERENCE_LEF := $(GRADE_LEF)
+endif
+ifneq ($(REFERENCE_LEF),)
+VIEWS_CHECK  += --reference-lef $(REFERENCE_LEF)
 endif
 
 $(FLOW)/views.key: $(FINAL_DB) FORCE
@@ -450,23 +475,24 @@ views-pins-fails: $(VIEWS_REPORT) $(FINAL_DEF)
 	    echo "check_views failed on the swapped pins, but not on their pin order"; exit 1; \
 	fi
 
-# Copies of release 1.2's abstract with one pin moved by 2 nm, with one pin
-# left out and with a taller outline must each be refused as the grade's
-# reference, for exactly that difference.
+# Copies of the reference abstract (release 1.2's for the grade, release
+# 1.3's for release 1.4) with one pin moved by 2 nm, with one pin left out
+# and with a taller outline must each be refused, for exactly that
+# difference.
 VIEWS_REFERENCE_BAD := $(VIEWS_DIR)/bad_reference
 
-views-reference-fails: $(VIEWS_REPORT) $(FINAL_DEF) $(RELEASE_LEF)
+views-reference-fails: $(VIEWS_REPORT) $(FINAL_DEF) $(REFERENCE_LEF)
 	@mkdir -p $(VIEWS_REFERENCE_BAD)
 	@awk '/^ *PIN s_axis_tdata\[0\] *$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.002; $$5 += 0.002; pin = 0 } { print }' \
-	    $(RELEASE_LEF) > $(VIEWS_REFERENCE_BAD)/pin_moved.lef
-	@sed '/^ *PIN s_axis_tdata\[0\] *$$/,/^ *END s_axis_tdata\[0\] *$$/d' $(RELEASE_LEF) > $(VIEWS_REFERENCE_BAD)/pin_removed.lef
-	@awk '$$1 == "SIZE" { $$4 += 0.27 } { print }' $(RELEASE_LEF) > $(VIEWS_REFERENCE_BAD)/size.lef
+	    $(REFERENCE_LEF) > $(VIEWS_REFERENCE_BAD)/pin_moved.lef
+	@sed '/^ *PIN s_axis_tdata\[0\] *$$/,/^ *END s_axis_tdata\[0\] *$$/d' $(REFERENCE_LEF) > $(VIEWS_REFERENCE_BAD)/pin_removed.lef
+	@awk '$$1 == "SIZE" { $$4 += 0.27 } { print }' $(REFERENCE_LEF) > $(VIEWS_REFERENCE_BAD)/size.lef
 	@for bad in pin_moved:"^reference pin: s_axis_tdata\[0\] shape M4 (.*) differs from the reference's M4 " \
 	            pin_removed:"^reference pin: s_axis_tdata\[0\] is not in the reference$$" \
 	            size:"^reference macro: SIZE .* differs from the reference's "; do \
 	    name=$${bad%%:*}; pattern=$${bad#*:}; log=$(VIEWS_REFERENCE_BAD)/$$name.log; \
-	    if cmp -s $(RELEASE_LEF) $(VIEWS_REFERENCE_BAD)/$$name.lef; then \
-	        echo "views-reference-fails: the $$name copy of $(RELEASE_LEF) is unchanged"; exit 1; \
+	    if cmp -s $(REFERENCE_LEF) $(VIEWS_REFERENCE_BAD)/$$name.lef; then \
+	        echo "views-reference-fails: the $$name copy of $(REFERENCE_LEF) is unchanged"; exit 1; \
 	    fi; \
 	    if python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DEF) --clock core_clk --clock ring_clk \
 	            --untimed scan_en --reference-lef $(VIEWS_REFERENCE_BAD)/$$name.lef > $$log 2>&1; then \
@@ -523,6 +549,44 @@ hold-buffers-fails:
 	    echo "hold_buffer_loads refused tests/cases/hold_loads_bad.v, as it must"; \
 	else \
 	    cat build/hold_loads_bad.log; echo "hold_buffer_loads failed on the bad netlist, but not for its loads"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Spare cells and decap
+# ----------------------------------------------------------------------------
+
+.PHONY: spare-report spare-report-fails
+
+# Every control cell must lie within this distance of a spare of each kind,
+# um (design specification, section 13.1).
+SPARE_DISTANCE := 45
+SPARE_REPORT    = python3 scripts/spare_report.py --settings $(FLOW_SETTINGS) --max-distance $(SPARE_DISTANCE)
+
+# The final layout by default; CI gives the ECO stage's DEF.
+SPARE_DEF ?= $(FINAL_DEF)
+
+spare-report: $(SPARE_DEF)
+	$(SPARE_REPORT) --def $(SPARE_DEF)
+
+# A copy of the final layout without the XOR2 spares of the control units
+# must be refused for their distance from the window's cells.
+SPARE_BAD_DIR := $(FLOW)/final/bad
+SPARE_BAD_DEF := $(SPARE_BAD_DIR)/$(DESIGN)_no_control_xor2.def
+SPARE_BAD_RE  := ^spare_(window|ingress|egress|regnode|ring)_[0-9]+_xor2[0-9]+$$
+
+spare-report-fails: $(SPARE_DEF)
+	@mkdir -p $(SPARE_BAD_DIR)
+	@awk -v bad='$(SPARE_BAD_RE)' '/^COMPONENTS /{c=1} /^END COMPONENTS/{c=0} FNR==NR{if(c && $$2~bad)n++; next} /^COMPONENTS /{$$2-=n} c && $$2~bad{next} 1' \
+	    $(SPARE_DEF) $(SPARE_DEF) > $(SPARE_BAD_DEF)
+	@if cmp -s $(SPARE_DEF) $(SPARE_BAD_DEF); then \
+	    echo "spare-report-fails: the copy of $(SPARE_DEF) kept the control units' XOR2 spares"; exit 1; \
+	fi
+	@if $(SPARE_REPORT) --def $(SPARE_BAD_DEF) > $(SPARE_BAD_DIR)/spare_report.log 2>&1; then \
+	    cat $(SPARE_BAD_DIR)/spare_report.log; echo "spare_report passed a layout without the control units' XOR2 spares"; exit 1; \
+	elif grep -q "^MISS distance window xor2 " $(SPARE_BAD_DIR)/spare_report.log; then \
+	    echo "spare_report refused the layout without the control units' XOR2 spares, as it must"; \
+	else \
+	    cat $(SPARE_BAD_DIR)/spare_report.log; echo "spare_report failed on the bad layout, but not for the window's distance to an XOR2 spare"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------
@@ -593,6 +657,12 @@ SIGNOFF_INPUTS := $(RELEASE_FINAL_DEF)
 SIGNOFF_OUT    ?= build/signoff/$(DESIGN)_$(GRADE)
 SIGNOFF_CHECKS := scan-shift scan-shift-fails check-route check-clocks check-clocks-fails check-floorplan \
                   four-state-gate four-state-gate-fails cell-report views-fails views-reference-fails hold-buffers
+else ifeq ($(FLOW),$(TAPEOUT_FLOW))
+SIGNOFF_INPUTS := $(GRADE_FINAL_DEF)
+SIGNOFF_OUT    ?= build/signoff/$(DESIGN)_$(TAPEOUT)
+SIGNOFF_CHECKS := scan-shift scan-shift-fails check-route check-clocks check-clocks-fails check-floorplan \
+                  four-state-gate four-state-gate-fails cell-report views-fails views-reference-fails hold-buffers \
+                  spare-report spare-report-fails
 else
 SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
 SIGNOFF_CHECKS := scan-shift scan-shift-fails check-route check-clocks check-clocks-fails \
@@ -671,6 +741,9 @@ four-state-fails:
 ifeq ($(FLOW),$(GRADE_FLOW))
 VARIANT_FLOW := $(GRADE_FLOW)
 VARIANT_DIR  := $(GRADE_DIR)
+else ifeq ($(FLOW),$(TAPEOUT_FLOW))
+VARIANT_FLOW := $(TAPEOUT_FLOW)
+VARIANT_DIR  := $(TAPEOUT_DIR)
 else
 VARIANT_FLOW := $(CHANGE_FLOW)
 VARIANT_DIR  := $(CHANGE_DIR)
@@ -954,6 +1027,46 @@ ci-1g25: change-src
 	$(GRADE_MAKE) -k -j 1 eco equiv check-route check-clocks scan-shift four-state-gate
 
 # ----------------------------------------------------------------------------
+# Release 1.4: the grade's tape-out layout
+# ----------------------------------------------------------------------------
+
+# Release 1.4 takes release 1.3's slot, so its frozen check and its views
+# check compare it with release 1.3's final layout and abstract, which a call
+# of make on release 1.3's build makes where they are missing.
+ifeq ($(FLOW),$(TAPEOUT_FLOW))
+$(GRADE_FINAL_DEF) $(GRADE_LEF):
+	$(MAKE) --no-print-directory views-1g25
+views: $(GRADE_LEF)
+endif
+
+TAPEOUT_MAKE := $(MAKE) --no-print-directory FLOW=$(TAPEOUT_FLOW)
+
+.PHONY: tapeout-1.4 views-1.4 signoff-1.4 equiv-1.4 ci-1.4
+
+tapeout-1.4: change-src
+	$(TAPEOUT_MAKE) gds
+
+views-1.4: change-src
+	$(TAPEOUT_MAKE) gds views
+
+# Releases 1.2 and 1.3 and release 1.4 are independent builds until the
+# views check, so they run side by side, each at its own pinned thread count.
+signoff-1.4: change-src
+	$(MAKE) --no-print-directory -j 2 views-1g25 tapeout-1.4
+	$(TAPEOUT_MAKE) signoff
+
+equiv-1.4: change-src
+	$(TAPEOUT_MAKE) eco equiv
+
+# What CI runs of release 1.4: its stages through detailed routing and the
+# ECO, the equivalence of its netlist, its route, clock, scan and four-state
+# checks, and the spare report on the ECO's DEF. Release 1.3's layout, which shares every script with
+# it, is left to make grade-1g25.
+ci-1.4: change-src
+	$(TAPEOUT_MAKE) -k -j 1 eco equiv check-route check-clocks scan-shift four-state-gate spare-report spare-report-fails \
+	    SPARE_DEF=$(TAPEOUT_FLOW)/eco/$(DESIGN)_final.def
+
+# ----------------------------------------------------------------------------
 # Unit benches
 # ----------------------------------------------------------------------------
 
@@ -1005,7 +1118,7 @@ CI_LAYOUT := place early eco equiv check-route check-route-fails ci-1.2 check-cl
 .PHONY: ci-verify ci-layout
 
 ci: change-src
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=recurse ci-verify ci-layout ci-1g25
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=recurse ci-verify ci-layout ci-1.4
 
 ci-verify:
 	$(MAKE) --no-print-directory -k -j 1 $(CI_VERIFY)

@@ -16,7 +16,8 @@
 #
 # A step is not taken if it would bring the registers' mean insertion delay at
 # the first scene past clock_balance_insertion, since the insertion delay has
-# a target of its own.
+# a target of its own. A tree that starts past it may take only steps that
+# do not raise the mean.
 #
 # A resized cell's input net is routed again by the ECO, which the trial
 # sizing here cannot see. The cells of the top clock_balance_keep_levels
@@ -184,6 +185,7 @@ proc balance_clock_tree {report_file scenes} {
     set figures [balance_figures $pins $groups $scenes]
     puts $report "start   [balance_summary $figures $scenes]"
     set resized {}
+    set insertion_cap [expr {max($::clock_balance_insertion, [dict get $figures [lindex $scenes 0] mean])}]
     for {set step 1} {$step <= $::clock_balance_steps} {incr step} {
         if {[dict get $figures worst] <= 1.0} break
         set best ""
@@ -193,7 +195,7 @@ proc balance_clock_tree {report_file scenes} {
             replace_cell $cell $master
             set trial [balance_figures $pins $groups $scenes]
             replace_cell $cell $old
-            if {[dict get $trial [lindex $scenes 0] mean] > $::clock_balance_insertion} continue
+            if {[dict get $trial [lindex $scenes 0] mean] > $insertion_cap} continue
             if {$best eq "" || [dict get $trial cost] < [dict get $best_figures cost]} {
                 set best [list $cell $old $master]
                 set best_figures $trial

@@ -122,8 +122,10 @@ set unrepaired_hold  [worst_slack -min -corner fast]
 # ----------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $cts_setup_margin
+if {[llength $hold_cells]} { unset_dont_use $hold_cells }
 repair_timing -hold -hold_margin $hold_margin
 source flow/scan_hold.tcl
+if {[llength $hold_cells]} { set_dont_use $hold_cells }
 
 detailed_placement
 check_placement -verbose

@@ -24,4 +24,4 @@ check_placement -verbose
 
 write_db      $out_dir/$design.odb
 write_def     $out_dir/$design.def
-write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $out_dir/$design.v
+write_verilog -remove_cells [concat $physical_cells $fill_cells] $out_dir/$design.v

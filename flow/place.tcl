@@ -55,6 +55,7 @@ global_placement -timing_driven -density $place_density -random_seed $placement_
 # Scan chains
 # ----------------------------------------------------------------------------
 
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
@@ -106,4 +107,4 @@ report_design_area
 
 write_db      $out_dir/$design.odb
 write_def     $out_dir/$design.def
-write_verilog -remove_cells [list $tap_master] $out_dir/$design.v
+write_verilog -remove_cells $physical_cells $out_dir/$design.v

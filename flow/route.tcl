@@ -57,8 +57,10 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $route_setup_margin
+if {[llength $hold_cells]} { unset_dont_use $hold_cells }
 repair_timing -hold -hold_margin $hold_margin
 source flow/scan_hold.tcl
+if {[llength $hold_cells]} { set_dont_use $hold_cells }
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
@@ -80,6 +82,8 @@ if {$repaired_setup < -$route_setup_reach || $repaired_hold < -$route_hold_reach
 
 # ASAP7's technology LEF holds no antenna rules; the check stands to show it.
 set antenna_count [check_antennas -report_file $out_dir/antenna_global.rpt]
+
+source flow/decap.tcl
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -103,7 +107,7 @@ close $drc_file
 # ----------------------------------------------------------------------------
 
 write_db      $out_dir/$design.odb
-write_verilog -remove_cells [list $tap_master] $out_dir/$design.v
+write_verilog -remove_cells $physical_cells $out_dir/$design.v
 
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing

@@ -120,6 +120,18 @@ set place_density     0.70
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* ICG* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL}
 set placement_seed    1
 
+# Spare cells, placed after global placement and before the scan chains are
+# stitched (flow/spares.tcl): the cells of one group, as kind, master and
+# count, the tie cells that hold their inputs, the groups of each unit, as
+# name, instance prefixes, group count and clock port, and the units whose
+# groups hold flops. None in releases 1.1 to 1.3.
+set spare_group_cells {}
+set spare_tie_low     TIELOx1_ASAP7_75t_R
+set spare_tie_high    TIEHIx1_ASAP7_75t_R
+set spare_tie_fanout  10
+set spare_units       {}
+set spare_flop_units  {}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -159,6 +171,9 @@ set sram_lead_tolerance 8
 set cts_setup_margin   10
 set hold_margin        5
 
+# Hold cells that only the hold repairs may use, none in releases 1.1 to 1.3
+set hold_cells         {}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -178,6 +193,12 @@ set route_setup_margin 5
 set route_setup_reach  60
 set route_hold_reach   5
 
+# Decap placed before detailed routing (flow/decap.tcl): each master with its
+# capacitance between the supplies in fF, and the total to place. None in
+# releases 1.1 to 1.3.
+set decap_cells       {}
+set decap_target_cap  0
+
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
@@ -190,6 +211,15 @@ set eco_hold_margin    3
 # slack at FF exceeds the margin by this much, more than one buffer's delay
 # there, ps
 set eco_hold_trim      20
+
+# The cells that a port's chain may pass through on its way to the register,
+# and whether the trim comes after the ECO's hold repair
+set eco_hold_chain_cells  {BUF*}
+set eco_trim_after_repair 0
+
+# Whether the sized tree is routed before the repair, and the repair and the
+# reports time the sign-off's extraction with the port budgets bound to it
+set eco_signoff_timing    0
 
 # Sizing of the routed core_clk tree against the design specification's clock
 # targets (flow/clock_balance.tcl). Each buffer or clock gate of the tree may
@@ -226,3 +256,6 @@ set fill_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     source $::env(FLOW_SETTINGS)
 }
+
+# Cells with no logic, which the netlists leave out
+set physical_cells [concat [list $tap_master] [dict keys $decap_cells]]

@@ -72,7 +72,7 @@ if {$view_corner ne ""} {
     # die would shut in the pins on it, and the router at the top then finds
     # no access to them.
     write_abstract_lef $out_dir/$design.lef
-    write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $out_dir/$design.v
+    write_verilog -remove_cells [concat $physical_cells $fill_cells] $out_dir/$design.v
 
     # ------------------------------------------------------------------------
     # Constraints of each mode
