@@ -1352,3 +1352,318 @@ an empty build folder gives its databases, netlists and views byte for byte
 as a build of commit 7e84448 does, and its GDS too apart from the dates
 that the GDS of that commit carried in its headers. Their sign-off
 configurations, limits and constraints stay as they are.
+
+13. Release 1.4, the Grade's Tape-out Layout
+============================================
+
+Release 1.4 is the layout of release 1.3 made ready for tape-out. Its RTL,
+constraints, locked limits, die, macros, pins and pin order are those of
+release 1.3, and the layout is made anew from synthesis by the same
+scripts. It adds a fabric of spare cells, so that a functional fix after
+the masks can be made in metal, and decap placed before detailed routing.
+It also changes two things in the ECO stage, so that the flow's port timing
+agrees with the sign-off's and the ingress window keeps more of its margin
+(section 13.4). The settings file of release 1.4 starts from the grade's
+and sets again only the spare, decap and ECO settings, which are empty or
+unchanged for releases 1.1 to 1.3.
+
+13.1 Spare Cells
+----------------
+
+The spares are placed in groups. Each group holds the gates that a fix of
+some tens of gates in control logic takes, with four XOR and XNOR for the
+counters and compares that such fixes hold, and in the control units two
+scan flops and one flop with asynchronous set and reset, as listed below.
+All are RVT, at the x1 and x2 sizes that the flow's repairs use. The kit
+has no two-input multiplexer, so an AOI22 with an inverter of the group
+stands in for one.
+
+=========== ================ ===== =============================================
+Kind        Cell             Count Use in a fix
+=========== ================ ===== =============================================
+inv         INVx2            3     polarity, the select of a multiplexer
+buf         BUFx2            2     a delay, a long wire
+nand2       NAND2x1          3     decodes, enables
+nor2        NOR2x1           3     decodes, a synchronous reset term
+aoi21       AOI21x1          1     set and hold terms of a state bit
+oai21       OAI21x1          1     the same, of the other polarity
+aoi22       AOI22x1          2     a multiplexer, with an inverter
+oai22       OAI22x1          1     a multiplexer of the other polarity
+xor2        XOR2x1           2     a compare, a parity, a counter bit
+xnor2       XNOR2x1          2     an equality compare
+sdff        SDFHx1           2     a new state bit, a pipeline stage (control
+                                   units only)
+rdff        DFFASRHQNx1      1     a bit that a reset port must clear at once
+                                   (control units only)
+tielow      TIELOx1          5     holds the gates' 43 inputs and the flops' D
+                                   at 0, at most 10 inputs each
+tiehigh     TIEHIx1          1     holds RESETN and SETN at 1 (control units
+                                   only)
+=========== ================ ===== =============================================
+
+A group of a control unit is 23 spares and 6 tie cells, one of a datapath
+20 spares and 5 tie cells. Release 1.4 places 68 groups, 1,516 spares and
+392 tie cells, about 1.8% of the placed cells. The groups are denser over
+the units in which a fix is most likely (window and release control,
+ingress, egress and the register node) than over the datapaths of the
+eliminator, the engine and the payload store, whose logic is regular and
+is proved by the bench's data checks. The table gives the groups of each
+unit with its cell count in release 1.3's layout (run grade_third).
+
+=============================== ============= ======= ========================
+Unit                            Cells in 1.3  Groups  Groups per 1,000 cells
+=============================== ============= ======= ========================
+window and release control      10,417        14      1.3
+ingress                         7,796         18      2.3
+egress                          4,410         16      3.6
+register node, core side        1,525         3       2.0
+register node, ring side        424           1       2.4
+eliminator                      18,169        5       0.28
+engine                          18,777        5       0.27
+payload store                   7,667         6       0.78
+=============================== ============= ======= ========================
+
+The spares are added after the first global placement and before the scan
+chains are stitched. Each unit's cells are found by their instance names.
+The first group of a unit goes to its median cell, and each further group
+to the unit's cell that lies farthest from every group placed so far, so
+the groups cover the whole unit, outlying cells included. The ingress and
+egress reach from their edges up into the bank strip, where their boundary
+registers and chunk buffers sit in the channels, so they take the most
+groups. The legalizer then spreads each group's cells to the free sites
+around it. No cell of a control unit may lie farther than 45 um
+(Manhattan, between cell centres) from the nearest spare of any kind. On
+release 1.4's first placement that bound left the farthest window cell
+19 um, and the farthest ingress and egress cells 39 and 37 um, from the
+nearest group (record *Release 1.4, Second Attempt*). A 45 um wire adds
+about 9 fF.
+
+Every spare flop has its clock pin on the clock port of its unit (core_clk,
+and ring_clk for the ring side of the register node) before the tree is
+built, so the tree builder balances the 156 flops with the 14,180
+registers, and a fix that uses one needs no clock wiring. Only the control
+units' groups hold flops: in run tapeout_first, spare flops among the
+gated registers of the datapaths and in the bank channels took leaf
+buffers of their own (two BUFx8 for the three flops of one store group),
+and a datapath fix is the least likely to need new state. The spare scan
+flops join the chains like any other scan flop (16 chains of 892 and 893
+flops), with SE on the scan enable and D tied low, so they are tested with
+the rest, and the tester patterns of release 1.4 are generated anew. The
+reset flop is not a scan flop, as the kit has none with both. A fix that
+uses it leaves that flop out of the chains, as the reset synchronizers
+are, and brings an asynchronous reset path that the fix must synchronize.
+The scan flops have no reset, as in the RTL (section 6), so a synchronous
+reset term is made with a spare NOR2 or AOI21 in front of D.
+
+Each spare input is on a tie cell of its group and never on a supply rail,
+so a metal change lifts one input off its tie without cutting a rail. A
+tie holds at most 10 inputs. Spares are named
+``spare_<unit>_<group>_<kind>_<index>`` (for example
+``spare_window_03_nand2_1``) and their ties ``..._tielow_<n>`` and
+``..._tiehigh_<n>``. The gates, the ties and the tie nets are dont_touch,
+so no repair sizes, buffers or removes them. The flops are left free,
+because a dont_touch flop stops the tree builder, and no repair touches
+them since they time no functional path. Synthesis never sees the spares.
+``scripts/spare_report.py`` reports them by kind and unit, the largest
+distance from a control cell to each kind, and their wiring (clock pin on
+the tree, inputs on their group's ties), and fails past 45 um or on a
+wiring fault.
+
+13.2 Decap
+----------
+
+Decap is placed after the repair on global routes and before detailed
+routing, so that the router sees it and nothing is placed over finished
+wires. The placement is guided by the static IR drop of VDD and fills the
+gaps of the rows where the drop is largest, and fill after routing takes
+what is left. The bank strip is kept clear: its channels hold the crossbar
+registers and the repair's buffers, and in run tapeout_first decap left
+four channels 9 to 12% free. The placement takes one target for the whole
+core, so its cells in the strip are taken out again, and the target is set
+a tenth above the aim. In the ECO, decap is the one kind of unchanged cell
+that is not locked, so it gives way to new and resized cells. The cells'
+supply capacitance comes from the kit's extracted cell netlists and
+transistor models (``scripts/decap_cap.py``, run at TT, SS and FF), as
+below.
+
+=========== ========= ========== ========== ========== =================
+Cell        Area um2  TT 0.7 V   SS 0.63 V  FF 0.77 V  fF per um2 at TT
+=========== ========= ========== ========== ========== =================
+DECAPx1     0.0583    0.56 fF    0.49 fF    0.66 fF    9.6
+DECAPx2     0.0875    1.13 fF    0.99 fF    1.34 fF    13.0
+DECAPx4     0.1458    2.19 fF    1.91 fF    2.60 fF    15.0
+DECAPx6     0.2041    3.25 fF    2.82 fF    3.86 fF    15.9
+DECAPx10    0.3208    5.36 fF    4.65 fF    6.38 fF    16.7
+=========== ========= ========== ========== ========== =================
+
+At the workload's 128 mW, 0.7 V and 800 ps, the cells switch
+0.128 / (0.7^2 x 1.25 GHz) = 209 pF, 146 pC per cycle. The aim is 50 pF,
+a quarter of that, which adds to the capacitance of the quiet cells and
+wells that the layout does not extract. The placement fills small gaps
+with the smaller cells, at about 15 fF per um2, so the aim takes about
+3,200 um2 of the 19,900 um2 that release 1.3's cells and macros leave free
+in the core, 16%. The rest stays for routing, the ECO's repair and a later
+metal-only change, whose cells are the spares. A decap can also give way to
+a cell of a base-layer change. By the transistor models a DECAPx10 leaks
+25 pA at TT, 0.5 uW for 20,000 cells, and the Liberty holds no decap, so
+the sign-off's power does not count it.
+
+13.3 Expected Cost
+------------------
+
+The cost over release 1.3 (run signoff_grade_second) is estimated below.
+
+=============================== ==================== ================================
+Figure                          Release 1.3          Release 1.4, expected
+=============================== ==================== ================================
+placed cells, spares and ties   84,973               about 86,900, with 1,908 spares
+                                                     and ties
+utilization, without decap      66.2%                about 66.6%
+utilization, with decap         66.2%                about 72%
+wire length                     1.127e6 um           about 0.2% more, ties, clocks
+                                                     and scan links
+power at the workload           128.09 mW            about 0.2 mW more, 156 clock
+                                                     pins
+cell leakage at TT              0.30 mW              about the same, spares leak
+                                                     about 2 uW
+=============================== ==================== ================================
+
+The spares and their legalization move some cells, so the repair and the
+tree come out differently. The clock targets, the loop and the ports are
+therefore closed again on release 1.4's own layout.
+
+13.4 Port Timing and the Ingress Window
+---------------------------------------
+
+On release 1.3's final layout the ECO's report read ``s_axis_tlast`` at
++10.2 ps of setup at SS and the sign-off at +0.95 ps. The two reports of
+that path were compared term by term on the final database (run
+port_timing), as below.
+
+=============================== ================================ ================================
+Term (ps)                       Flow, ECO stage                  Sign-off
+=============================== ================================ ================================
+reference register              ``u_engine.list_slot[32][2]``    ``u_ingress.stage_vector[55]``
+chosen                          at read_sdc, before any wire     on its own SPEF, SS only
+                                is loaded, both corners
+reference late arrival          346.15                           356.8
+input delay                     520                              520
+port and data path              177.42                           178.7
+capture clock, early            296.07                           299.1
+uncertainty, reconvergence      25, 0                            25, 0
+setup time                      16.96                            17.7
+slack                           +10.54                           +0.95
+=============================== ================================ ================================
+
+A session of the flow on the final database reads +10.54 ps, kinder than
+the sign-off by 9.6 ps, for the causes below.
+
+1. The ECO read the SDC straight after loading the routed database, so the
+   SDC chose its reference register, the one nearest the mean clock
+   arrival, on a tree without wires (mean 195 ps at SS against 325 ps
+   extracted). That register sat 11.3 ps before the mean of the routed
+   tree. An early reference is kind to inputs and harsh on outputs. Reading
+   the SDC again on the final extracted tree is worth 3.6 ps here.
+2. The router's extraction reads the core_clk tree 1.6% faster than the
+   sign-off's (mean 325.1 against 330.5 ps at SS), which is worth 4.8 ps.
+   OpenROAD's extraction of the final DEF, with the platform's cut
+   resistances, gives the sign-off's SPEF.
+3. A near tie between two registers ranked differently in the two timers,
+   and delay calculation, make up 1.3 ps.
+4. The flow chose one reference for both corners, the sign-off one a corner.
+   That moved this path by 0.1 ps the other way, and matters more for hold
+   and outputs.
+
+The router also times an output's reference on the capture side with a
+reconvergence credit, where the sign-off takes the data side without one,
+so the flow read the outputs 11 to 42 ps harsher than the sign-off. The
+record of release 1.3 gave the reference taken before the tree sizing as
+the cause, which would have made the flow pessimistic, not kind, and was
+wrong.
+
+Release 1.4's ECO therefore routes the sized tree before its repair, times
+OpenROAD's extraction of the routed DEF, and reads the SDC again on it. The
+port budgets are then bound a corner at a time: an input's setup budget to
+the register nearest the mean at SS and its hold budget to the one nearest
+the mean at FF, and an output's budget as a fixed value less that
+register's arrival at the corner. The repair and the final reports work on
+that timing. On release 1.3's final database this gives the sign-off's
+worst slack of every port group within 2 ps (run port_timing), as the
+table shows for setup. Release 1.4's own comparison is in its sign-off
+record.
+
+=================== ======================= ======================= =======================
+Port group          SS setup, flow as       SS setup, bound on the  SS setup, sign-off
+                    released                sign-off's extraction
+=================== ======================= ======================= =======================
+ingress inputs      +10.16                  +2.27                   +0.95
+s_axis_tready       +51.37                  +94.98                  +96.31
+m_axis_tready       +80.09                  +80.00                  +79.17
+egress outputs      +138.66                 +175.00                 +176.23
+ring inputs         +4,690.35               +4,695.39               +4,695.70
+ring outputs        +5,074.88               +5,088.77               +5,088.84
+scan inputs         +93.13                  +89.30                  +88.10
+scan outputs        +155.73                 +196.57                 +197.76
+=================== ======================= ======================= =======================
+
+Hold at FF agrees within 0.5 ps on every group but ``m_axis_tready``,
+which the router reads 2.9 ps low unless it times the inputs of a gate that
+carry one signal one by one, as the sign-off's timer does. The ECO sets
+that. Budgets bound so read kind at the corner they are not bound for
+(outputs 140 to 180 ps at FF setup and SS hold, inputs up to 6 ps at SS
+hold), where the sign-off's margins are at least 32 ps.
+
+Of the ingress window of 234 ps (section 12.4), release 1.3 gave most of
+the planned margin of about 78 ps to hold delay. The repair pads with
+BUFx2 and BUFx4, and from the Liberty tables (``scripts/hold_cells.py``,
+RVT, a stage driving its own kind and 1 fF) the kit's hold cells compare as
+below.
+
+=========== ========= ============ ============ ========== ===============
+Cell        Area um2  Hold at FF   Delay at SS  SS / FF    FF ps per um2
+=========== ========= ============ ============ ========== ===============
+BUFx2       0.0729    14.0 ps      31.5 ps      2.25       192
+BUFx4       0.1021    17.7 ps      40.6 ps      2.30       173
+HB1xp67     0.0583    16.9 ps      37.0 ps      2.20       289
+HB2xp67     0.0729    25.0 ps      59.9 ps      2.40       342
+HB4xp67     0.1021    43.4 ps      112.9 ps     2.60       425
+=========== ========= ============ ============ ========== ===============
+
+No hold cell gives more hold delay at FF for less delay at SS. HB1xp67
+costs what BUFx2 costs at SS for each ps of hold at FF, in 20% less area,
+and the larger hold cells slow down more at SS. Release 1.4 lets the repairs
+use HB1xp67 in RVT and keeps the other xp cells out.
+
+The trim of release 1.3 lost most of its work: the ECO's hold repair came
+after it and put back 75 of the 143 buffers that it had taken off
+``s_axis_tdata``, each on a port left just over its margin. The trim also
+followed a port's chain through buffers only, so it never reached the hold
+buffers behind the rebuffering inverters of ``s_axis_tlast`` and
+``s_axis_tvalid``. In release 1.4 the trim comes after the hold repair,
+follows inverters and hold cells too, and stops at 24 ps of hold at FF
+(the ECO's margin of 3 ps and 21 ps, more than any one stage's delay of
+at most 20 ps at FF). On release 1.3's figures that takes two buffers off
+``s_axis_tlast`` and one off ``s_axis_tvalid``, about 71 and 41 ps at SS.
+A port left at 24 ps of hold costs about 2.5 x 24 = 60 ps of the window at
+SS on extracted wires (section 12.4), so the ingress keeps about 18 ps at
+the least by this budget. The same budget foretold at least 20 ps for
+release 1.3, which the sign-off read at +0.95 ps, so the budget is no
+proof. Release 1.4's configuration holds a goal of +10 ps of sign-off
+setup slack at SS on every path, and only its sign-off run shows it met.
+
+The boundary registers of ``s_axis_tdata`` sit 24 to 72 um from their pins,
+and that of ``s_axis_tlast`` 140 um. Their wires have the same resistance and
+capacitance at both corners, so only the drivers' delays change, by 2.0 to
+2.3 times as a hold buffer's do, and a shorter wire would only be padded
+again at the same cost. The registers stay where the placer puts them.
+
+13.5 Drop-in and the Earlier Releases
+-------------------------------------
+
+Release 1.4 takes release 1.3's slot at the top. Its sign-off configuration
+holds the grade's locked limits with a [frozen] table on release 1.3's final
+layout that keeps ports, pins, pin order and outline, and a goal of at
+least +10 ps of setup slack at SS. The view check compares its abstract with
+release 1.3's pin for pin. The spare and decap steps are no-ops for
+releases 1.1 to 1.3, whose builds from an empty build folder must equal
+those of commit 2430b9f byte for byte.
