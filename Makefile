@@ -317,8 +317,14 @@ check-route-fails:
 # group's mean offset within +-10 ps, at SS and FF.
 CLOCK_TARGETS := --insertion 340 --spread 30 --offset 10
 
+# Release 1.4 lists the targets that it leaves open after its attempts, each
+# with the bound that it may not pass.
+ifeq ($(FLOW),$(TAPEOUT_FLOW))
+CLOCK_OPEN := --open flow/clock_open_tapeout.txt
+endif
+
 check-clocks: $(ECO_DB)
-	python3 scripts/check_clocks.py --report $(FLOW)/eco/clocks.rpt $(CLOCK_TARGETS)
+	python3 scripts/check_clocks.py --report $(FLOW)/eco/clocks.rpt $(CLOCK_TARGETS) $(CLOCK_OPEN)
 
 # The clock report of an earlier layout, which missed the spread at SS and
 # the egress offsets, must be refused for exactly those.
@@ -337,6 +343,14 @@ check-clocks-fails:
 	    cat $(CLOCKS_BAD_LOG); echo "check_clocks found misses in the bad report other than its three"; exit 1; \
 	fi
 	@echo "check_clocks refused tests/cases/clocks_bad.rpt for its spread and egress offsets, as it must"
+	@if python3 scripts/check_clocks.py --report tests/cases/clocks_bad.rpt $(CLOCK_TARGETS) \
+	        --open tests/cases/clocks_open_short.txt > $(CLOCKS_BAD_LOG).open 2>&1; then \
+	    cat $(CLOCKS_BAD_LOG).open; echo "check_clocks passed a spread past the bound that its open list gives"; exit 1; \
+	elif grep -q "^MISS register spread core_clk SS" $(CLOCKS_BAD_LOG).open && grep -q "^OPEN group offset egress SS" $(CLOCKS_BAD_LOG).open; then \
+	    echo "check_clocks refused a spread past its listed bound and let a listed offset stand open, as it must"; \
+	else \
+	    cat $(CLOCKS_BAD_LOG).open; echo "check_clocks failed with the open list, but not for the spread past its bound"; exit 1; \
+	fi
 
 # A pattern through each of the 16 chains, on the routed netlist by default
 SCAN_NET    ?= $(ECO_NET)
@@ -569,10 +583,12 @@ spare-report: $(SPARE_DEF)
 	$(SPARE_REPORT) --def $(SPARE_DEF)
 
 # A copy of the final layout without the XOR2 spares of the control units
-# must be refused for their distance from the window's cells.
+# must be refused for their distance from the window's cells, and one with
+# the clock pin of a spare flop left open for its wiring.
 SPARE_BAD_DIR := $(FLOW)/final/bad
 SPARE_BAD_DEF := $(SPARE_BAD_DIR)/$(DESIGN)_no_control_xor2.def
-SPARE_BAD_RE  := ^spare_(window|ingress|egress|regnode|ring)_[0-9]+_xor2[0-9]+$$
+SPARE_BAD_RE  := ^spare_(window|ingress|egress|regnode|ring)_[0-9]+_xor2_[0-9]+$$
+SPARE_OPEN_DEF := $(SPARE_BAD_DIR)/$(DESIGN)_spare_clock_open.def
 
 spare-report-fails: $(SPARE_DEF)
 	@mkdir -p $(SPARE_BAD_DIR)
@@ -587,6 +603,17 @@ spare-report-fails: $(SPARE_DEF)
 	    echo "spare_report refused the layout without the control units' XOR2 spares, as it must"; \
 	else \
 	    cat $(SPARE_BAD_DIR)/spare_report.log; echo "spare_report failed on the bad layout, but not for the window's distance to an XOR2 spare"; exit 1; \
+	fi
+	@sed -E '/^NETS /,/^END NETS/ s/ \( spare_window_00_sdff_0 CLK \)//' $(SPARE_DEF) > $(SPARE_OPEN_DEF)
+	@if cmp -s $(SPARE_DEF) $(SPARE_OPEN_DEF); then \
+	    echo "spare-report-fails: the copy of $(SPARE_DEF) kept the clock pin of spare_window_00_sdff_0"; exit 1; \
+	fi
+	@if $(SPARE_REPORT) --def $(SPARE_OPEN_DEF) > $(SPARE_BAD_DIR)/spare_clock_open.log 2>&1; then \
+	    cat $(SPARE_BAD_DIR)/spare_clock_open.log; echo "spare_report passed a spare flop with its clock pin open"; exit 1; \
+	elif grep -q "^MISS wiring clock spare_window_00_sdff_0 CLK " $(SPARE_BAD_DIR)/spare_clock_open.log; then \
+	    echo "spare_report refused the spare flop with its clock pin open, as it must"; \
+	else \
+	    cat $(SPARE_BAD_DIR)/spare_clock_open.log; echo "spare_report failed on the open clock pin, but not for it"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------

@@ -201,8 +201,8 @@ check, listed below with their state.
 === ================================================== ===============================================================
 90  sweep_start inverted in the condition of           Killed by run protocol, case "sweep behind a packet, last beat
     u_window.sweep_behind_packet                       N cycles late" (release 1.1 bench and the patched bench)
-21  ~reset stuck at 1 in u_row_memory.u_sram_high.    Survivor. No test at the ports and registers can tell it apart,
-    enable                                             as the design specification argues in section 11.4.
+21  ~reset stuck at 1 in                               Survivor. No test at the ports and registers can tell it apart,
+    u_row_memory.u_sram_high.enable                    as the design specification argues in section 11.4.
 25  reset value of u_engine.factor_space stuck at 1    Survivor, argued in the design specification, section 11.4.
 === ================================================== ===============================================================
 
@@ -255,8 +255,10 @@ and the run or check that covers it, or as open.
              register, and the sums stayed RVT.                      split, and the loop report is not a gate.
 31  high     The ingress margin of 78 ps leaves out the ECO's trim,  Section 12.4 counts the trim's allowance (about
              which stops at 23 ps of hold at FF, about 57 ps at SS.  20 ps left) and gives the reached figures.
-                                                                     Open: the grade keeps release 1.1's trim margin.
-32  high     The grade's layout missed the 30 ps spread at SS       The tree sizing keeps the trunk's sizes and the grade
+                                                                     Release 1.3 keeps release 1.1's trim. Release 1.4
+                                                                     trims after the ECO's hold repair and through
+                                                                     inverters and hold cells (row 51).
+32  high     The grade's layout missed the 30 ps spread at SS        The tree sizing keeps the trunk's sizes and the grade
              (34.0 ps, run grade_second), and section 12 did not     sets named sizes first (section 12.2, item 3). Run
              say so.                                                 grade_third: 29.3 and 25.1 ps, insertion delay
                                                                      325.1 ps, ``make check-clocks`` passes.
@@ -269,10 +271,14 @@ and the run or check that covers it, or as open.
              the rebuild of the earlier releases.                    paths of ``make paths-release-1.2``), rows in
                                                                      runs/runs.csv, and the rebuild's record in the
                                                                      README.
-35  medium   The ECO's port slacks take the mean-arrival reference   Open. The flow's reports read the port paths up to
-             when the constraints are read, before the tree sizing   12.6 ps pessimistic in run grade_second (2 ps with
-             and its routing moved the mean by 12.6 ps.              the trunk kept); the sign-off reads the constraints
-                                                                     on the final layout.
+35  medium   The ECO's port slacks take the mean-arrival reference   Corrected by row 50: the cause given here was
+             when the constraints are read, before the tree sizing   wrong. The ECO read the constraints before any wire
+             and its routing moved the mean by 12.6 ps.              was loaded, and the router's extraction reads the
+                                                                     tree faster than the sign-off's, which made the
+                                                                     flow 9.6 ps kind on ``s_axis_tlast`` (run
+                                                                     port_timing). Release 1.3 keeps its ECO; release
+                                                                     1.4's reads them again on the sign-off's
+                                                                     extraction.
 36  low      "Hold buffers stay RVT" is not kept by the flow, and    Section 12.5 drops the claim and quotes the routed
              the SLVT share quoted was placement's.                  share.
 37  low      The power at the top (eight channels, the repair        Section 12.6 adds both, as estimates, and names the
@@ -281,4 +287,79 @@ and the run or check that covers it, or as open.
              GDS, whose headers carried dates.                       the README names the rebuild and its comparison.
 39  low      Wording of section 12.2 on the order of the fixes and   Reworded.
              on the worst endpoints after placement.
+=== ======== ======================================================= =====================================================
+
+9. Release 1.4 Review
+=====================
+
+Section 13 of the design specification, with the first build of release
+1.4 (run tapeout_first), was reviewed against the requirements and the
+grade's locked limits by working the cases below through it. Rows 50 to 52
+are the review findings on release 1.3 that release 1.4 answers. Each
+finding is listed with its fix and the run or check that covers it, or as
+open.
+
+=== ======== ======================================================= =====================================================
+#   Severity Case and finding                                        Fix, covering test or run
+=== ======== ======================================================= =====================================================
+40  high     Scan shift: the spare SDFH flops were in no chain, and  The spare scan flops are added before the stitching
+             the scan shift check requires every scan flop on one    and join the chains (16 of 892 and 893 flops), with
+             (14,272 against 14,176).                                SE on the scan enable. ``make scan-shift`` passes
+                                                                     on release 1.4 (1,544 bits, run tapeout_second).
+                                                                     The tester patterns are generated anew.
+41  high     Reach: a control cell lay up to 108 um (ingress) and    Groups placed to cover each unit, 68 in all, more
+             103 um (egress) from a spare of some kind, against the  over the ingress and egress. Bound 45 um, checked by
+             25 um of the plan.                                      ``make spare-report`` in CI and after the sign-off,
+                                                                     with its bad case. Run tapeout_second: 44.7 um at
+                                                                     the worst (egress). Open: 45 um is what 68 groups
+                                                                     reach over units that span the die.
+42  medium   A 20-gate window fix (a 4-bit counter with a compare    Four XOR and XNOR per group and 14 window groups.
+             and an enable, 8 XOR or XNOR) found fewer than 8 XOR    Open: the report checks the nearest spare of each
+             or XNOR within 25 um for 27% of the window's cells.     kind, not the count of a kind within reach.
+43  high     The clock targets were missed after the ECO: mean       The tree came out one level deeper (record
+             insertion 372.2 ps, spread 34.3 ps at SS.               *Release 1.4, First Attempt*). Flops only in the
+                                                                     control groups, cover placement, a second sizing
+                                                                     pass on the routed tree and named sizes (records of
+                                                                     the second and third attempts); ``make
+                                                                     check-clocks``.
+44  medium   Nothing checked how the spares are wired: in one        ``scripts/spare_report.py`` checks each spare flop's
+             database every spare clock pin was open, and two leaf   clock pin on its unit's tree, SE, SI, the ties and
+             buffers drove only a store group's three flops.         their fanout, with a bad case of an open clock pin.
+                                                                     The datapath groups hold no flops.
+45  medium   Decap left four bank channels 9 to 12% free, and the    Decap is kept out of the bank strip and is not locked
+             ECO's legalization moved a resized tree buffer by       in the ECO's legalization. Run tapeout_second:
+             3.9 um.                                                 47.1 pF in 22,330 cells outside the strip.
+46  medium   The ingress budget used the Liberty ratio 2.3 where     Section 13.4 uses 2.5 and says the budget is no
+             section 12.4 used 2.5, and the same budget foretold     proof. The goal of +10 ps at SS is checked by the
+             20 ps for release 1.3, which signed off at +0.95 ps.    sign-off (goals).
+47  low      Budgets bound to SS setup and FF hold read kind at FF   The ECO also reports FF setup and SS hold with the
+             setup and SS hold, which the flow never reported.       budgets bound to them (``setup_wns_fast_ps``,
+                                                                     ``hold_wns_slow_ps`` in its report).
+48  medium   HB1xp67 was open to every repair: 299 port buffers and  HB1xp67 is opened only around the hold repairs
+             598 rebuffers were HB1xp67 at placement.                (setting ``hold_cells``).
+49  medium   Figures without a run: the tables of 13.4, the decap    Records *Port Timing of Release 1.3* and *Release
+             capacitance, the power and leakage of 13.3, and three   1.4, First Attempt*; 13.4 gives +10.54 ps as the
+             readings of one path (+10.2, +10.54, +10.16 ps).        session's reading and +10.2 ps as the ECO's.
+                                                                     13.3 stays an estimate until the sign-off.
+50  high     Release 1.3: the flow read ``s_axis_tlast`` at          The ECO routes the sized tree, times OpenROAD's
+             +10.2 ps, the sign-off at +0.95 ps, and row 35 gave a   extraction, reads the constraints again and binds
+             cause that points the other way.                        the port budgets per corner. On release 1.3's layout
+                                                                     each port group comes within 2 ps of the sign-off
+                                                                     (run port_timing); release 1.4's sign-off record
+                                                                     compares its own.
+51  high     Release 1.3: the ingress window gave most of its 78 ps  HB1xp67 for hold only (section 13.4 compares the
+             to hold padding; the trim stopped at 23 ps and the ECO  cells), the trim after the ECO's hold repair and
+             repair put back 75 of its 143 buffers; the dont-use     through inverters and hold cells, stopping at 24 ps.
+             list kept the hold cells out.                           Goal of +10 ps setup at SS in release 1.4's
+                                                                     configuration.
+52  low      Release 1.3: the README had grown to 19,000             The README holds the design, the newest picture,
+             characters, with release 1.1's picture.                 the targets by release, the open items and the
+                                                                     documents; the narratives are in the release
+                                                                     notes.
+53  low      INVx2 is not the smallest size the flow uses; spare     Section 13.1 reworded; names now end in
+             names such as ``nand21`` read ambiguously; a fix with   ``_<kind>_<index>``; the reset flop's use is
+             the reset flop adds a non-scan flop and a reset that    described. The tie fanout against the sign-off's
+             is not synchronized; the tie fanout and equivalence     electrical check is the sign-off's to judge, and
+             with the spares in were unverified.                     ``make equiv`` passes on release 1.4 with the
+                                                                     spares in (run tapeout_second).
 === ======== ======================================================= =====================================================

@@ -166,6 +166,12 @@ if {$eco_signoff_timing} {
     set pins_before [net_pins]
     set masters [cell_masters]
     global_route -start_incremental
+
+    # The sizing's trials cannot see how the ECO routes a resized cell's
+    # input net again, so it runs once more on the routed tree.
+    set rebalanced [balance_clock_tree $out_dir/clock_balance_routed.rpt [dict keys $corners]]
+    puts "eco: [llength $rebalanced] clock tree cells resized on the routed tree"
+    set balanced [concat $balanced $rebalanced]
 }
 
 # Each data input reaches its boundary register through its port buffer and

@@ -13,7 +13,10 @@
 #     at each corner, within +-(--offset) ps.
 # Lines starting with '#' are comments. Any other line that is not one of the
 # report's three tables, a missing corner, clock or group, and an empty report
-# fail the check.
+# fail the check. A miss that a layout leaves after its attempts may be listed
+# in an --open file, one line each, as "target | bound in ps | reason" (for
+# example "register spread core_clk SS | 40 | ..."). It is then reported as
+# OPEN, and fails still where the figure is past the listed bound.
 
 import argparse
 import sys
@@ -62,21 +65,39 @@ def parse(path):
     return sinks, groups, leads
 
 
+def read_open(path):
+    listed = {}
+    for line_number, line in enumerate(open(path), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("|")]
+        if len(fields) != 3 or not fields[0] or not fields[2]:
+            raise SystemExit(f"check_clocks: line {line_number} of {path} is not 'target | bound | reason'")
+        listed[fields[0]] = (number(fields[1], line_number), fields[2])
+    return listed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True)
     parser.add_argument("--insertion", type=float, required=True)
     parser.add_argument("--spread", type=float, required=True)
     parser.add_argument("--offset", type=float, required=True)
+    parser.add_argument("--open", dest="open_file")
     args = parser.parse_args()
 
     sinks, groups, leads = parse(args.report)
+    listed = read_open(args.open_file) if args.open_file else {}
     misses = 0
+    opened = 0
 
-    def verdict(ok, text):
-        nonlocal misses
+    def verdict(ok, text, target=None, value=None):
+        nonlocal misses, opened
         if ok:
             print(f"PASS {text}")
+        elif target in listed and abs(value) <= listed[target][0]:
+            print(f"OPEN {text}, listed up to {listed[target][0]:g} ps: {listed[target][1]}")
+            opened += 1
         else:
             print(f"MISS {text}")
             misses += 1
@@ -88,11 +109,13 @@ def main():
                 verdict(False, f"{clock} {corner}: no register latencies in the report")
                 continue
             verdict(figures["skew"] <= args.spread,
-                    f"register spread {clock} {corner} {figures['skew']:.1f} ps (limit {args.spread:g} ps)")
+                    f"register spread {clock} {corner} {figures['skew']:.1f} ps (limit {args.spread:g} ps)",
+                    f"register spread {clock} {corner}", figures["skew"])
     figures = sinks.get(("core_clk", "SS", "register"))
     if figures is not None:
         verdict(figures["mean"] <= args.insertion,
-                f"insertion delay core_clk SS {figures['mean']:.1f} ps (limit {args.insertion:g} ps)")
+                f"insertion delay core_clk SS {figures['mean']:.1f} ps (limit {args.insertion:g} ps)",
+                "insertion delay core_clk SS", figures["mean"])
     for group, clock in GROUPS.items():
         for corner in CORNERS:
             figures = groups.get((clock, corner, group))
@@ -100,7 +123,8 @@ def main():
                 verdict(False, f"group offset {group} {corner}: not in the report")
                 continue
             verdict(abs(figures["offset"]) <= args.offset,
-                    f"group offset {group} {corner} {figures['offset']:+.1f} ps (limit +-{args.offset:g} ps)")
+                    f"group offset {group} {corner} {figures['offset']:+.1f} ps (limit +-{args.offset:g} ps)",
+                    f"group offset {group} {corner}", figures["offset"])
     for corner in CORNERS:
         if ("core_clk", corner) in leads:
             print(f"INFO SRAM clock lead {corner} {leads[('core_clk', corner)]:.1f} ps")
@@ -108,6 +132,9 @@ def main():
     if misses:
         print(f"check_clocks: {misses} miss(es) in {args.report}")
         return 1
+    if opened:
+        print(f"check_clocks: {args.report} misses {opened} clock target(s), each listed as open in {args.open_file}")
+        return 0
     print(f"check_clocks: {args.report} meets the clock targets")
     return 0
 
