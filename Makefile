@@ -298,7 +298,7 @@ cell-report: $(PLACE_DEF)
 # Checks on the routed design
 # ----------------------------------------------------------------------------
 
-.PHONY: check-route check-route-fails check-clocks check-clocks-fails scan-shift scan-shift-fails layout-picture
+.PHONY: check-route check-route-fails check-clocks check-clocks-fails scan-shift scan-shift-fails layout-picture spare-picture
 
 # Router DRC and slack after the ECO, held to signoff/pending
 check-route: $(ECO_DB)
@@ -377,6 +377,14 @@ scan-shift-fails: $(SCAN_NET)
 layout-picture: $(FINAL_DEF) flow/picture.tcl
 	$(call run_stage,layout_picture,PICTURE_DEF=$(FINAL_DEF) PICTURE_WIDTH=800 $(PICTURE_RUN) flow/picture.tcl)
 	magick $(FLOW)/final/$(DESIGN).png +dither -colors 32 -strip $(LAYOUT_PNG)
+
+# The spare cells and the decap over the units, drawn from the ECO stage's
+# DEF, which has decap and no fill
+SPARES_PNG := $(patsubst %.png,%_spares.png,$(LAYOUT_PNG))
+
+spare-picture: $(FLOW)/eco/$(DESIGN)_final.def flow/picture.tcl
+	$(call run_stage,spare_picture,PICTURE_DEF=$< PICTURE_SPARES=1 PICTURE_WIDTH=800 $(PICTURE_RUN) flow/picture.tcl)
+	magick $(FLOW)/eco/$(DESIGN)_final.png +dither -colors 32 -strip $(SPARES_PNG)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -1432,11 +1432,10 @@ egress reach from their edges up into the bank strip, where their boundary
 registers and chunk buffers sit in the channels, so they take the most
 groups. The legalizer then spreads each group's cells to the free sites
 around it. No cell of a control unit may lie farther than 45 um
-(Manhattan, between cell centres) from the nearest spare of any kind. On
-release 1.4's first placement that bound left the farthest window cell
-19 um, and the farthest ingress and egress cells 39 and 37 um, from the
-nearest group (record *Release 1.4, Second Attempt*). A 45 um wire adds
-about 9 fF.
+(Manhattan, between cell centres) from the nearest spare of any kind.
+Placed so, the groups left the farthest control cell of release 1.4 44.7 um
+from a spare, in the egress (record *Release 1.4, Second Attempt*). A
+45 um wire adds about 9 fF.
 
 Every spare flop has its clock pin on the clock port of its unit (core_clk,
 and ring_clk for the ring side of the register node) before the tree is
@@ -1531,6 +1530,24 @@ cell leakage at TT              0.30 mW              about the same, spares leak
 The spares and their legalization move some cells, so the repair and the
 tree come out differently. The clock targets, the loop and the ports are
 therefore closed again on release 1.4's own layout.
+
+After three attempts (records *Release 1.4, First Attempt* to *Third
+Attempt*) the register spread and the egress groups' offsets stay past
+their targets of section 12.4, as listed below. The egress registers at
+the east end of the tree arrive about 15 ps before the mean at SS and the
+ingress chunk buffer's sixteen gated branches about 17 ps after it, and
+the ECO's sizing finds no single step that lowers either end. Setup and
+hold meet at both corners with these figures, so the spread costs no path.
+Each stays open with a bound that ``make check-clocks`` holds.
+
+=============================== ============ ============== ==============
+Target                          Value        tapeout_third  Bound listed
+=============================== ============ ============== ==============
+register spread at SS           30 ps        36.9 ps        38 ps
+register spread at FF           30 ps        33.3 ps        34 ps
+egress offset at SS             +-10 ps      -10.6 ps       11 ps
+egress ready offset at SS       +-10 ps      -10.1 ps       11 ps
+=============================== ============ ============== ==============
 
 13.4 Port Timing and the Ingress Window
 ---------------------------------------

@@ -50,6 +50,17 @@ set legend {
     SRAM        7
 }
 
+# The spare picture of a layout with decap and no fill draws the spare cells
+# and the decap over the units in grey.
+set spare_picture [expr {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES) ne ""}]
+if {$spare_picture} {
+    set legend {
+        spares  1
+        decap   5
+        SRAM    7
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Drawing
 # ----------------------------------------------------------------------------
@@ -57,11 +68,12 @@ set legend {
 # Highlights and display controls exist only while the GUI runs, so the
 # drawing is handed to gui::show, which runs it offscreen and then exits.
 proc draw_picture {} {
-    global unit_groups macro_group group_colors legend width png_file
+    global unit_groups macro_group group_colors legend width png_file spare_picture
 
     # Cells, macros and pins only
     gui::set_display_controls "*"                     visible false
     gui::set_display_controls "Instances/StdCells/*"  visible true
+    if {$spare_picture} { gui::set_display_controls "Instances/Physical/*" visible true }
     gui::set_display_controls "Instances/Macro"       visible true
     gui::set_display_controls "Nets/*"                visible true
     gui::set_display_controls "Shape Types/Pins"      visible true
@@ -79,6 +91,16 @@ proc draw_picture {} {
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         set unit [lindex [split $name .] 0]
+        if {$spare_picture} {
+            if {[[$inst getMaster] isBlock]} {
+                gui::highlight_inst $name $macro_group
+            } elseif {[string match spare_* $name]} {
+                gui::highlight_inst $name 1
+            } elseif {[string match DECAP* [[$inst getMaster] getName]]} {
+                gui::highlight_inst $name 5
+            }
+            continue
+        }
         if {[[$inst getMaster] isBlock]} {
             gui::highlight_inst $name $macro_group
         } elseif {[dict exists $unit_groups $unit]} {

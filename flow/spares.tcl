@@ -47,7 +47,8 @@ proc group_places {points groups} {
 # ----------------------------------------------------------------------------
 
 # Each tie cell holds at most spare_tie_fanout inputs, and a new one is made
-# when the last one is full. The tie nets are kept from the repair once every
+# when the last one is full. Its net is named apart from the cell, since a
+# netlist may not give a net and a cell one name. The tie nets are kept from the repair once every
 # input is on them, since a dont_touch net takes no new pin.
 proc tie_net {prefix level x y} {
     global block db spare_tie_low spare_tie_high spare_tie_fanout tie_state
@@ -59,7 +60,7 @@ proc tie_net {prefix level x y} {
         set inst [odb::dbInst_create $block $master $name]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         foreach mterm [$master getMTerms] {
             if {[$mterm getSigType] eq "SIGNAL"} { [$inst findITerm [$mterm getName]] connect $net }
         }

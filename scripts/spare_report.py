@@ -340,6 +340,11 @@ def check_wiring(design, masters, spare_of, tie_of, unit_clocks, tie_fanout):
     def ports(net):
         return [pin for instance, pin in nets[net] if instance == "PIN"]
 
+    # A tie net is the one net that a tie cell drives, whatever its name.
+    def tie_driver(net):
+        ties = [instance for instance, pin in drivers(net) if instance in tie_of]
+        return ties[0] if len(ties) == 1 and len(drivers(net)) == 1 else None
+
     def is_scan_flop(instance):
         pins = masters.get(master_of.get(instance), {}).get("pins", {})
         return "SE" in pins and "SI" in pins
@@ -397,7 +402,7 @@ def check_wiring(design, masters, spare_of, tie_of, unit_clocks, tie_fanout):
         if instance in spare_of or not is_scan_flop(instance):
             continue
         enable, scan_in = net_of.get((instance, "SE")), net_of.get((instance, "SI"))
-        if enable and scan_in and scan_in not in tie_of and (drivers(scan_in) or ports(scan_in)):
+        if enable and scan_in and tie_driver(scan_in) is None and (drivers(scan_in) or ports(scan_in)):
             scan_enables[enable_source(enable)] += 1
     if any(is_scan_flop(instance) for instance in spare_of) and not scan_enables:
         raise ReportError("no scan flop outside the spares is on a chain, so no scan enable net to compare with")
@@ -407,10 +412,11 @@ def check_wiring(design, masters, spare_of, tie_of, unit_clocks, tie_fanout):
         net = net_of.get((instance, pin))
         if net is None:
             return "unconnected"
-        if tie_of.get(net) != (unit, group, level):
-            return f"on {net}, not a {level} net of spare_{unit}_{group}"
-        if not any(net_of.get((net, output)) == net for output in pins_of(net, "OUTPUT")):
-            return f"on {net}, which its tie cell does not drive"
+        tie = tie_driver(net)
+        if tie is None:
+            return f"on {net}, which no tie cell of its own drives"
+        if tie_of[tie] != (unit, group, level):
+            return f"on {net}, driven by {tie}, not a {level} tie of spare_{unit}_{group}"
         return None
 
     # spare pins, as the spare placement connects them
@@ -439,7 +445,7 @@ def check_wiring(design, masters, spare_of, tie_of, unit_clocks, tie_fanout):
             elif scan_flop and pin == "SI":
                 if net is None:
                     miss("scan_in", instance, pin, "unconnected")
-                elif net in tie_of:
+                elif tie_driver(net) is not None:
                     miss("scan_in", instance, pin, f"on tie net {net}")
                 elif not (drivers(net) or ports(net)):
                     miss("scan_in", instance, pin, f"on {net}, which has no driver")
