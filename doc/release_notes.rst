@@ -25,6 +25,46 @@ The clock figures come from the flow's clock report on the extracted
 routed design (ECO stage), which ``make check-clocks`` holds to the targets
 of the design specification, sections 7.1 and 12.4.
 
+0. Release 1.4, the Grade's Tape-out Layout (in progress)
+=========================================================
+
+Release 1.4 is release 1.3 laid out anew from synthesis by the same
+scripts with ``flow/settings_tapeout.tcl``, with a fabric of spare cells
+and decap placed before detailed routing (design specification, section
+13). ``make tapeout-1.4`` builds it in ``build/tapeout/flow`` and ``make
+signoff-1.4`` signs it off against the grade's locked limits, with a
+[frozen] table on release 1.3's final layout and a goal of +10 ps of setup
+slack at SS. It is not yet signed off. The figures below are the flow's,
+from run tapeout_third, on the sign-off's extraction.
+
+=============================== ==========================================
+Figure                          Release 1.4, run tapeout_third
+=============================== ==========================================
+setup WNS at SS, FF             +23.4 ps, +140.2 ps
+hold WNS at FF, SS              +9.4 ps, +30.9 ps
+router and antenna violations   0, 0
+spare cells, tie cells          1,516 in 68 groups, 392
+farthest control cell           44.7 um from a spare (bound 45 um)
+decap                           22,330 cells, 3,171.5 um2, 47.1 pF
+utilization without, with decap 66.5%, 71.9%
+scan chains                     16 of 892 and 893 flops, scan shift passes
+insertion delay at SS           321.6 ps (target 340 ps)
+register spread at SS, FF       36.9 ps, 33.3 ps (target 30 ps), open
+egress offset at SS             -10.6 ps (target +-10 ps), open
+=============================== ==========================================
+
+Its ECO routes the sized tree first, times OpenROAD's extraction of the
+routed DEF, reads the constraints again and binds the port budgets per
+corner, so that its port timing follows the sign-off's (run port_timing
+found the cause of release 1.3's 9.6 ps gap). It trims the input hold
+chains after its own hold repair, and HB1xp67 serves the hold repairs.
+``make equiv``, ``make scan-shift``, ``make four-state-gate`` and ``make
+spare-report`` passed on the layout of run tapeout_third before the tie
+nets were renamed; the clean-clone sign-off of commit 1db04fb had passed
+lock, structure, design, equivalence and crossings when these notes were
+written. The records are *Release 1.4, First Attempt* to *Third Attempt*,
+and the spare picture is ``runs/layout_release_1.4_spares.png``.
+
 1. Release 1.3, the 1.25 GHz Grade
 ==================================
 
