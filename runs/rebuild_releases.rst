@@ -37,3 +37,12 @@ both, and release 1.2's final database
 
 A build of commit 0bc3840, after the first of the grade's changes to the
 shared scripts, had given the same result.
+
+After release 1.4's changes (spare, decap and ECO settings, no-ops for
+releases 1.1 to 1.3), ``make signoff-1.4`` in a clean clone of commit
+1db04fb with an empty build folder rebuilt release 1.1 to its ECO stage,
+release 1.2 and release 1.3 with its views. All 139 files of those builds
+that the clean build of commit a9bca51 also holds (databases, DEF,
+netlists, abstract, Liberty, SPEF, SDC and GDS) are equal byte for byte.
+Release 1.1's final DEF, netlist, database and GDS were not made by that
+target and not compared.
