@@ -563,7 +563,8 @@ hold-buffers: $(HOLD_NET)
 	python3 scripts/hold_buffer_loads.py $(HOLD_NET)
 
 # Hold buffers on a flop's and a bank's clock pin fit no class and must stop
-# the count.
+# the count. A hold cell (HB1xp67) is a buffer, and an inverter named as a
+# hold buffer is not.
 hold-buffers-fails:
 	@if python3 scripts/hold_buffer_loads.py tests/cases/hold_loads_bad.v > build/hold_loads_bad.log 2>&1; then \
 	    cat build/hold_loads_bad.log; echo "hold_buffer_loads counted a netlist with hold buffers on clock pins"; exit 1; \
@@ -571,6 +572,14 @@ hold-buffers-fails:
 	    echo "hold_buffer_loads refused tests/cases/hold_loads_bad.v, as it must"; \
 	else \
 	    cat build/hold_loads_bad.log; echo "hold_buffer_loads failed on the bad netlist, but not for its loads"; exit 1; \
+	fi
+	@if python3 scripts/hold_buffer_loads.py tests/cases/hold_loads_inverter.v > build/hold_loads_inverter.log 2>&1; then \
+	    cat build/hold_loads_inverter.log; echo "hold_buffer_loads counted an inverter as a hold buffer"; exit 1; \
+	elif grep -q "hold2 (INVx1_ASAP7_75t_R) is not a buffer" build/hold_loads_inverter.log && \
+	     ! grep -q "hold1" build/hold_loads_inverter.log; then \
+	    echo "hold_buffer_loads took the hold cell and refused the inverter in tests/cases/hold_loads_inverter.v, as it must"; \
+	else \
+	    cat build/hold_loads_inverter.log; echo "hold_buffer_loads failed on the inverter case, but not for the inverter alone"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------

@@ -18,6 +18,10 @@ FLOP = re.compile(r"(DFF|SDF)")
 LATCH = re.compile(r"(DHL|DLL)")
 CLOCK_GATE = re.compile(r"ICG")
 SRAM = re.compile(r"fakeram")
+# Buffers: the kit's plain buffers (BUFx2 and up) and its hold cells (HB1xp67
+# to HB4xp67), each with one input A and one output Y. Release 1.4's hold
+# repair uses HB1xp67 only.
+BUFFER = re.compile(r"(BUF|HB\d)")
 
 # Load classes, in the order of the tables
 CLASSES = [
@@ -369,7 +373,7 @@ def driver_kind(driver, masters, holds, pins_of, drivers):
         return "latch output"
     if CLOCK_GATE.match(master):
         return "clock gate output"
-    if master.startswith("BUF") and "A" in pins_of[instance]:
+    if BUFFER.match(master) and "A" in pins_of[instance]:
         source = drivers[pins_of[instance]["A"]]
         if len(source) == 1 and source[0][0] == "port":
             return "input buffer of a port"
@@ -476,7 +480,7 @@ def main():
     input_net = {}
     for name in holds:
         master = masters[name]
-        if not master.startswith("BUF"):
+        if not BUFFER.match(master):
             faults.append(f"{name} ({master}) is not a buffer")
             continue
         directions = lef_pins[master]
