@@ -583,6 +583,39 @@ hold-buffers-fails:
 	fi
 
 # ----------------------------------------------------------------------------
+# Port groups, flow against sign-off
+# ----------------------------------------------------------------------------
+
+# The worst setup path at SS and hold path at FF of each port group, as the
+# ECO stage times them at its end (release 1.4, whose ECO times on the
+# sign-off's extraction), against the sign-off's timing of the final layout.
+# Each group must agree within 2 ps. Run after the sign-off.
+.PHONY: port-groups port-groups-fails
+
+PORT_GROUPS_RPT := $(FLOW)/eco/port_groups.rpt
+PORT_GROUPS_SO  := $(SIGNOFF_OUT)/timing/func
+
+$(PORT_GROUPS_RPT): $(ECO_DB) flow/port_groups.tcl flow/port_budgets.tcl
+	$(call run_stage,port_groups,GROUPS_DB=$(ECO_DB) GROUPS_SPEF=$(FLOW)/eco/$(DESIGN)_final.spef \
+	    GROUPS_REPORT=$@ $(PNR_RUN) flow/port_groups.tcl)
+
+port-groups: $(PORT_GROUPS_RPT)
+	python3 scripts/port_groups.py $(PORT_GROUPS_RPT) $(PORT_GROUPS_SO)
+
+# The same report with the ingress setup slack 5 ps kinder must fail.
+port-groups-fails: $(PORT_GROUPS_RPT)
+	@awk '$$1 == "ingress_in" && $$2 == "setup" { $$4 = sprintf("%.2f", $$4 + 5) } { print }' \
+	    $(PORT_GROUPS_RPT) > $(FLOW)/eco/port_groups_bad.rpt
+	@if python3 scripts/port_groups.py $(FLOW)/eco/port_groups_bad.rpt $(PORT_GROUPS_SO) > $(FLOW)/eco/port_groups_bad.log 2>&1; then \
+	    cat $(FLOW)/eco/port_groups_bad.log; echo "port_groups passed an ingress slack 5 ps off the sign-off's"; exit 1; \
+	elif grep -q "^ingress_in *setup SS .*FAIL: beyond 2 ps" $(FLOW)/eco/port_groups_bad.log && \
+	     [ "$$(grep -c FAIL $(FLOW)/eco/port_groups_bad.log)" = 1 ]; then \
+	    echo "port_groups refused the ingress setup slack moved by 5 ps, as it must"; \
+	else \
+	    cat $(FLOW)/eco/port_groups_bad.log; echo "port_groups failed on the moved slack, but not for it alone"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Spare cells and decap
 # ----------------------------------------------------------------------------
 
@@ -706,7 +739,7 @@ SIGNOFF_INPUTS := $(GRADE_FINAL_DEF)
 SIGNOFF_OUT    ?= build/signoff/$(DESIGN)_$(TAPEOUT)
 SIGNOFF_CHECKS := scan-shift scan-shift-fails check-route check-clocks check-clocks-fails check-floorplan \
                   four-state-gate four-state-gate-fails cell-report views-fails views-reference-fails hold-buffers \
-                  spare-report spare-report-fails
+                  spare-report spare-report-fails port-groups port-groups-fails
 else
 SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
 SIGNOFF_CHECKS := scan-shift scan-shift-fails check-route check-clocks check-clocks-fails \
