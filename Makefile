@@ -593,7 +593,7 @@ hold-buffers-fails:
 .PHONY: port-groups port-groups-fails
 
 PORT_GROUPS_RPT := $(FLOW)/eco/port_groups.rpt
-PORT_GROUPS_SO  := $(SIGNOFF_OUT)/timing/func
+PORT_GROUPS_SO   = $(SIGNOFF_OUT)/timing/func
 
 $(PORT_GROUPS_RPT): $(ECO_DB) flow/port_groups.tcl flow/port_budgets.tcl
 	$(call run_stage,port_groups,GROUPS_DB=$(ECO_DB) GROUPS_SPEF=$(FLOW)/eco/$(DESIGN)_final.spef \
