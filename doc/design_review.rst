@@ -340,18 +340,22 @@ open.
 49  medium   Figures without a run: the tables of 13.4, the decap    Records *Port Timing of Release 1.3* and *Release
              capacitance, the power and leakage of 13.3, and three   1.4, First Attempt*; 13.4 gives +10.54 ps as the
              readings of one path (+10.2, +10.54, +10.16 ps).        session's reading and +10.2 ps as the ECO's.
-                                                                     13.3 stays an estimate until the sign-off.
+                                                                     13.3 gives the figures of run
+                                                                     signoff_tapeout_first beside its estimates.
 50  high     Release 1.3: the flow read ``s_axis_tlast`` at          The ECO routes the sized tree, times OpenROAD's
              +10.2 ps, the sign-off at +0.95 ps, and row 35 gave a   extraction, reads the constraints again and binds
              cause that points the other way.                        the port budgets per corner. On release 1.3's layout
                                                                      each port group comes within 2 ps of the sign-off
-                                                                     (run port_timing); release 1.4's sign-off record
-                                                                     compares its own.
+                                                                     (run port_timing). On release 1.4 ``make
+                                                                     port-groups``, with its bad case, holds every
+                                                                     group within 2 ps: 0.95 ps at most on run
+                                                                     signoff_tapeout_first.
 51  high     Release 1.3: the ingress window gave most of its 78 ps  HB1xp67 for hold only (section 13.4 compares the
              to hold padding; the trim stopped at 23 ps and the ECO  cells), the trim after the ECO's hold repair and
              repair put back 75 of its 143 buffers; the dont-use     through inverters and hold cells, stopping at 24 ps.
              list kept the hold cells out.                           Goal of +10 ps setup at SS in release 1.4's
-                                                                     configuration.
+                                                                     configuration, met in run signoff_tapeout_first
+                                                                     (+23.5 ps; ingress +24.4 ps).
 52  low      Release 1.3: the README had grown to 19,000             The README holds the design, the newest picture,
              characters, with release 1.1's picture.                 the targets by release, the open items and the
                                                                      documents; the narratives are in the release

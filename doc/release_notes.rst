@@ -2,16 +2,18 @@
 RLNC Decoder Partition: Release Notes
 =====================================
 
-The decoder partition has been released three times on one die of
+The decoder partition has been released four times on one die of
 349.920 x 174.960 um, with the same 18 SRAM macros, pins, pin order and pin
 shapes. Release 1.1 is the layout at 1.11 GHz (900 ps), release 1.2 adds
 the DEPENDENT counter as a functional ECO on release 1.1's routed database,
-and release 1.3 lays release 1.2's RTL out anew at 1.25 GHz (800 ps). The
-releases are listed below, newest first.
+release 1.3 lays release 1.2's RTL out anew at 1.25 GHz (800 ps), and
+release 1.4 is release 1.3's tape-out layout, with spare cells and decap.
+The releases are listed below, newest first.
 
 ======= ========================================= ======= ====================
 Release Content                                   Commit  Sign-off run
 ======= ========================================= ======= ====================
+1.4     tape-out layout of release 1.3            1db04fb signoff_tapeout_first
 1.3     1.25 GHz grade of release 1.2             a9bca51 signoff_grade_second
 1.2     DEPENDENT counter, ECO on release 1.1     f7f0c7f signoff_eco_third
 1.1     1.11 GHz layout, clock tree sized by ECO  a765ddf signoff_fifth
@@ -25,48 +27,102 @@ The clock figures come from the flow's clock report on the extracted
 routed design (ECO stage), which ``make check-clocks`` holds to the targets
 of the design specification, sections 7.1 and 12.4.
 
-0. Release 1.4, the Grade's Tape-out Layout (in progress)
-=========================================================
+Release 1.4, the Grade's Tape-out Layout
+========================================
 
 Release 1.4 is release 1.3 laid out anew from synthesis by the same
 scripts with ``flow/settings_tapeout.tcl``, with a fabric of spare cells
 and decap placed before detailed routing (design specification, section
-13). ``make tapeout-1.4`` builds it in ``build/tapeout/flow`` and ``make
+13). Its RTL, constraints, limits, die, pins and pin order are release
+1.3's. ``make tapeout-1.4`` builds it in ``build/tapeout/flow`` and ``make
 signoff-1.4`` signs it off against the grade's locked limits, with a
 [frozen] table on release 1.3's final layout and a goal of +10 ps of setup
-slack at SS. It is not yet signed off. The figures below are the flow's,
-from run tapeout_third, on the sign-off's extraction.
+slack at SS.
+
+Sign-off
+--------
+
+Run signoff_tapeout_first is ``make signoff-1.4 SIGNOFF_FLAGS=--record``
+in a clean clone of commit 1db04fb with an empty build folder. It gave
+SIGNOFF PASS (29 checks; frozen 4 of 4, goals 4 of 4). The target exited
+2 after 8,114 s because the hold-buffer count, a project check run after
+the sign-off, refused the HB1xp67 hold cells as no buffers. The count was
+mended (commit 871680c) and passes on that run's build, as does the port
+group check added since (commit 0e3ed51); every other project check
+passed in the run. The record, with its before-and-after table against
+release 1.3, is runs/signoff_tapeout_first.rst.
 
 =============================== ==========================================
-Figure                          Release 1.4, run tapeout_third
+Figure                          Release 1.4, run signoff_tapeout_first
 =============================== ==========================================
-setup WNS at SS, FF             +23.4 ps, +140.2 ps
-hold WNS at FF, SS              +9.4 ps, +30.9 ps
-router and antenna violations   0, 0
-spare cells, tie cells          1,516 in 68 groups, 392
-farthest control cell           44.7 um from a spare (bound 45 um)
-decap                           22,330 cells, 3,171.5 um2, 47.1 pF
-utilization without, with decap 66.5%, 71.9%
-scan chains                     16 of 892 and 893 flops, scan shift passes
-insertion delay at SS           321.6 ps (target 340 ps)
-register spread at SS, FF       36.9 ps, 33.3 ps (target 30 ps), open
-egress offset at SS             -10.6 ps (target +-10 ps), open
+Setup at SS, TNS                +23.5 ps, 0 (goal +10 ps)
+Hold at FF, TNS                 +8.6 ps, 0
+Scan shift, setup and hold      +4,411.1 ps (SS), +8.6 ps (FF)
+Lockup-latch links, mode shift  +4,415.9 ps setup (SS), +42.4 ps
+                                hold (FF)
+Loop, worse half, SS/TT/FF      +62.2, +289.8, +398.9 ps
+Port groups, flow and sign-off  within 0.95 ps of each other, 16 of 16
+Static IR drop (estimate)       0.84% (VDD), 0.85% (VSS)
+Power at the workload           128.24 mW (estimate)
+SLVT share                      7.9% (6,833 cells)
+Placed cells                    86,633, of which 1,516 spares and 392
+                                tie cells
+Hold buffers                    3,176 (HB1xp67 3,063)
+Decap                           22,330 cells, 3,171.5 um2, 47.1 pF
+Utilization without, with decap 66.5%, 71.9%
+Farthest control cell           44.7 um from a spare of each kind
+                                (bound 45 um)
+Insertion delay, registers      321.6 ps at SS, 177.4 ps at FF
+Register latency spread         36.9 ps at SS, 33.3 ps at FF, open
+Worst port group offset         -10.6 ps (egress, SS), open
+Outline, ports, pins            release 1.3's, frozen check passed
 =============================== ==========================================
 
-Its ECO routes the sized tree first, times OpenROAD's extraction of the
-routed DEF, reads the constraints again and binds the port budgets per
-corner, so that its port timing follows the sign-off's (run port_timing
-found the cause of release 1.3's 9.6 ps gap). It trims the input hold
-chains after its own hold repair, and HB1xp67 serves the hold repairs.
-``make equiv``, ``make scan-shift``, ``make four-state-gate`` and ``make
-spare-report`` passed on the layout of run tapeout_third before the tie
-nets were renamed; the clean-clone sign-off of commit 1db04fb had passed
-lock, structure, design, equivalence and crossings when these notes were
-written. The records are *Release 1.4, First Attempt* to *Third Attempt*,
-and the spare picture is ``runs/layout_release_1.4_spares.png``.
+Closure
+-------
 
-1. Release 1.3, the 1.25 GHz Grade
-==================================
+The layout took three attempts (records *Release 1.4, First Attempt* to
+*Third Attempt*). Its ECO routes the sized tree first, times OpenROAD's
+extraction of the routed DEF, reads the constraints again and binds the
+port budgets per corner, so that its port timing follows the sign-off's
+(run port_timing found the cause of release 1.3's 9.6 ps gap). It trims
+the input hold chains after its own hold repair, HB1xp67 serves the hold
+repairs, and the tree is sized once more on the routed wires. The register
+spread and the egress offsets stay past their targets, each listed with a
+bound in ``flow/clock_open_tapeout.txt``; setup and hold meet at every
+corner with them.
+
+Earlier Releases Rebuilt
+------------------------
+
+The same clean clone rebuilt release 1.1 to its ECO stage, release 1.2 and
+release 1.3 with its views from an empty build folder: all 139 files that
+the clean build of commit a9bca51 also holds are equal byte for byte
+(runs/rebuild_releases.rst). Release 1.1's final DEF, netlist, database
+and GDS were not made by that target and not compared.
+
+CI
+--
+
+``make ci`` runs release 1.4's layout through its ECO stage with its
+equivalence, route, clock, scan, four-state and spare checks, beside the
+benches and releases 1.1 and 1.2. Release 1.3's layout is left to ``make
+grade-1g25``, and fill, GDS, views and the sign-off to the sign-off
+targets. The last CI of the hosting service passed in 2,040 s, past the
+30-minute aim.
+
+Open Items
+----------
+
+* The register spread and the egress offsets above.
+* The spares reach every control cell within 45 um, not the 25 um first
+  planned, and the report checks the nearest spare of each kind, not how
+  many are in reach (design review, row 42).
+* The worst setup path at SS ends on an SRAM's address pin and, like the
+  power and IR drop, rests on the typical-only SRAM views.
+
+Release 1.3, the 1.25 GHz Grade
+===============================
 
 Release 1.3 is the 1.25 GHz speed grade of release 1.2. The same RTL, the
 DEPENDENT counter included, is laid out anew from synthesis with core_clk
@@ -86,8 +142,8 @@ limits and a [frozen] table on release 1.2's final layout that keeps
 ports, pins, pin order and outline. The view check compares the grade's
 abstract with release 1.2's pin for pin.
 
-1.1 Sign-off
-------------
+Sign-off
+--------
 
 Run signoff_grade_second is ``make signoff-1g25 SIGNOFF_FLAGS=--record`` in
 a clean clone of commit a9bca51 beside the locked files, with an empty
@@ -141,8 +197,8 @@ the port budgets' reference before the ECO's tree sizing. Power rose by
 10.3 mW against the 10.4 mW that the design specification, section 12.6,
 estimated.
 
-1.2 Closure
------------
+Closure
+-------
 
 The grade closed at 800 ps in three attempts, runs grade_first to
 grade_third. The first stopped at the route stage after global routing.
@@ -154,8 +210,8 @@ root net's new route delayed every register. The third keeps the trunk's
 sizes and gives four cells of the tree smaller sizes before the sizing
 search. No RTL change was needed.
 
-1.3 Earlier Releases Rebuilt
-----------------------------
+Earlier Releases Rebuilt
+------------------------
 
 Releases 1.1 and 1.2 are unchanged by the grade. Builds of commit 7e84448,
 the last before the grade, and of commit fe4ce7e, with the grade's build,
@@ -164,8 +220,8 @@ byte for byte. Their GDS were equal too, apart from the dates that the GDS
 of commit 7e84448 carried, which the GDS merge no longer writes. The record
 is *Releases 1.1 and 1.2 Rebuilt Unchanged*.
 
-1.4 CI
-------
+CI
+--
 
 ``make ci`` runs three groups side by side. The first holds the benches,
 unit benches, coverage, four-state checks and mutants. The second holds
@@ -178,8 +234,8 @@ the grade's sign-off running beside it. CI leaves fill, GDS, views and the
 whole sign-off of each release to ``make signoff``, ``make signoff-1.2``
 and ``make signoff-1g25``.
 
-1.5 Open Items
---------------
+Open Items
+----------
 
 The release 1.3 review left the items below open (design review, rows 30,
 31 and 35).
@@ -193,8 +249,8 @@ The release 1.3 review left the items below open (design review, rows 30,
 * The flow's own port slacks take their reference before the ECO's tree
   sizing. The sign-off's slacks are not affected.
 
-2. Release 1.2, the DEPENDENT Counter
-=====================================
+Release 1.2, the DEPENDENT Counter
+==================================
 
 Release 1.2 adds the DEPENDENT counter at 0x0D, split from REDUNDANT
 (0x0A), as the interface specification gives. It is built as a functional
@@ -213,8 +269,8 @@ sign-off with ``signoff/rlnc_decoder_dependent.toml``, which holds the same
 limits, a [frozen] table on release 1.1's routed database and the ECO's
 targets.
 
-2.1 Sign-off
-------------
+Sign-off
+--------
 
 Run signoff_eco_third is ``make signoff-1.2 SIGNOFF_FLAGS=--record`` in a
 clean clone of commit f7f0c7f with an empty build folder. It gave SIGNOFF
@@ -252,8 +308,8 @@ Lines and branches covered      98.4%, 97.0%
 Mutants, all and control        29 of 30, 20 of 20 (survivor 21)
 =============================== ==================================
 
-2.2 Closure
------------
+Closure
+-------
 
 The earlier run signoff_eco_first (commit 2fac75a) missed the goal of
 1,000 rerouted nets with 1,002. The netlist patch then read the slack of
@@ -266,8 +322,8 @@ of the bench. Mutants 21 and 25 are argued in the design specification,
 section 11.4, as mutants that no test at the ports and registers can tell
 apart. The ECO's run listed 21 as its only survivor.
 
-2.3 CI
-------
+CI
+--
 
 ``.ci/run`` in a clean clone of commit 3eea64d with an empty HOME and an
 empty build folder exited 0 after 1,800 s, with the unit benches of both
@@ -276,8 +332,8 @@ its equivalence, its route, clock and scan checks and the four-state check
 of its netlist (``make ci-1.2``). ``make ci`` now runs its groups side by
 side (section 1.4).
 
-2.4 Open Items
---------------
+Open Items
+----------
 
 The items below stand open from the release 1.2 review and the checks of
 its sources.
@@ -294,8 +350,8 @@ its sources.
 * Release 1.2 carries the same 3,100 hold buffers as release 1.1, with the
   same SRAM clock lead (section 3.4).
 
-3. Release 1.1
-==============
+Release 1.1
+===========
 
 Release 1.1 is the design of commit a765ddf. The RTL is frozen at commit
 859dfe4, the last commit that changes ``rtl/``. The outline was fixed from
@@ -310,8 +366,8 @@ against the clock targets, which the layout of release 1.0 missed, and the
 clock report is now checked against them. The RTL, the netlist and every
 stage up to routing are those of release 1.0.
 
-3.1 Sign-off
-------------
+Sign-off
+--------
 
 Run signoff_fifth is ``make signoff SIGNOFF_FLAGS=--record`` in a clean
 clone of commit a765ddf with an empty build folder. It gave SIGNOFF PASS
@@ -358,8 +414,8 @@ link between two flops of core_clk into a scan-in pin, which is also the
 worst hold path of mode func. The lockup-latch links have the slacks in
 the row below it.
 
-3.2 State of the Design
------------------------
+State of the Design
+-------------------
 
 The items below were closed for release 1.1.
 
@@ -388,14 +444,14 @@ The items below were closed for release 1.1.
   shift simulation, and the floorplan, route, clock and view checks with
   their bad cases, from a clean clone (run signoff_fifth).
 
-3.3 CI
-------
+CI
+--
 
 ``.ci/run`` in a clean clone of commit a765ddf with an empty HOME exited 0
 after 21 minutes.
 
-3.4 Open Items
---------------
+Open Items
+----------
 
 The items below stand open from release 1.1.
 

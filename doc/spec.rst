@@ -1510,22 +1510,30 @@ the sign-off's power does not count it.
 13.3 Expected Cost
 ------------------
 
-The cost over release 1.3 (run signoff_grade_second) is estimated below.
+The cost over release 1.3 (run signoff_grade_second) was estimated as
+below, before the layout; the last column is what run
+signoff_tapeout_first measured.
 
-=============================== ==================== ================================
-Figure                          Release 1.3          Release 1.4, expected
-=============================== ==================== ================================
-placed cells, spares and ties   84,973               about 86,900, with 1,908 spares
-                                                     and ties
-utilization, without decap      66.2%                about 66.6%
-utilization, with decap         66.2%                about 72%
-wire length                     1.127e6 um           about 0.2% more, ties, clocks
-                                                     and scan links
-power at the workload           128.09 mW            about 0.2 mW more, 156 clock
-                                                     pins
-cell leakage at TT              0.30 mW              about the same, spares leak
-                                                     about 2 uW
-=============================== ==================== ================================
+=============================== ============== ====================== ==========================
+Figure                          Release 1.3    Release 1.4, expected  Release 1.4, measured
+=============================== ============== ====================== ==========================
+placed cells, spares and ties   84,973         about 86,900, with     86,633, with 1,908 spares
+                                               1,908 spares and ties  and ties
+utilization, without decap      66.2%          about 66.6%            66.5%
+utilization, with decap         66.2%          about 72%              71.9%
+wire length                     1.127e6 um     about 0.2% more        1.1316e6 um, 0.4% more
+power at the workload           128.09 mW      about 0.2 mW more      128.24 mW, 0.15 mW more
+cell leakage at TT              0.110 mW       about the same, spares 0.105 mW; spares and ties
+                                               leak about 2 uW        0.21 uW
+=============================== ============== ====================== ==========================
+
+Release 1.3's cell leakage was first given here as 0.30 mW, which is not
+the sign-off's figure: its power check's instance table gives 0.110 mW for
+the standard cells (2.32 mW for the SRAMs, an estimate). The placed cells
+came out 267 under the estimate: without spares and ties there are 84,725,
+248 fewer than in release 1.3, of which 24 are hold buffers (3,176
+against 3,200); the rest were not traced. Power
+and leakage rest on the typical-only SRAM views and are estimates.
 
 The spares and their legalization move some cells, so the repair and the
 tree come out differently. The clock targets, the loop and the ports are
