@@ -300,9 +300,13 @@ cell-report: $(PLACE_DEF)
 
 .PHONY: check-route check-route-fails check-clocks check-clocks-fails scan-shift scan-shift-fails layout-picture spare-picture
 
-# Router DRC and slack after the ECO, held to signoff/pending
-check-route: $(ECO_DB)
-	python3 scripts/check_route.py --report $(FLOW)/eco/eco.rpt --pending signoff/pending
+# Router DRC and slack after the ECO, held to signoff/pending. CI gives the
+# route stage's report of release 1.4 instead.
+CHECK_ROUTE_DB  ?= $(ECO_DB)
+CHECK_ROUTE_RPT ?= $(FLOW)/eco/eco.rpt
+
+check-route: $(CHECK_ROUTE_DB)
+	python3 scripts/check_route.py --report $(CHECK_ROUTE_RPT) --pending signoff/pending
 
 check-route-fails:
 	@if python3 scripts/check_route.py --report tests/cases/route_bad.rpt --pending signoff/pending; then \
@@ -626,8 +630,11 @@ port-groups-fails: $(PORT_GROUPS_RPT)
 SPARE_DISTANCE := 45
 SPARE_REPORT    = python3 scripts/spare_report.py --settings $(FLOW_SETTINGS) --max-distance $(SPARE_DISTANCE)
 
-# The final layout by default; CI gives the ECO stage's DEF.
+# The final layout by default; CI gives the route stage's DEF.
 SPARE_DEF ?= $(FINAL_DEF)
+
+$(FLOW)/route/$(DESIGN).def: $(ROUTE_DB) flow/route_def.tcl
+	$(call run_stage,route_def,$(PNR_RUN) flow/route_def.tcl)
 
 spare-report: $(SPARE_DEF)
 	$(SPARE_REPORT) --def $(SPARE_DEF)
@@ -1135,13 +1142,19 @@ signoff-1.4: change-src
 equiv-1.4: change-src
 	$(TAPEOUT_MAKE) eco equiv
 
-# What CI runs of release 1.4: its stages through detailed routing and the
-# ECO, the equivalence of its netlist, its route, clock, scan and four-state
-# checks, and the spare report on the ECO's DEF. Release 1.3's layout, which shares every script with
-# it, is left to make grade-1g25.
+# What CI runs of release 1.4: its stages through detailed routing, the
+# equivalence of the routed netlist, the route stage's DRC and slack, scan
+# shift and four-state on the routed netlist, and the spare report on the
+# routed DEF. Its ECO stage (about 24 of the 37 minutes that CI took with
+# it), the clock targets that the ECO closes, the port groups and release
+# 1.3's layout, which shares every script with it, are left to make
+# tapeout-1.4, signoff-1.4 and grade-1g25.
+CI_14_ROUTE := $(TAPEOUT_FLOW)/route/$(DESIGN)
+
 ci-1.4: change-src
-	$(TAPEOUT_MAKE) -k -j 1 eco equiv check-route check-clocks scan-shift four-state-gate spare-report spare-report-fails \
-	    SPARE_DEF=$(TAPEOUT_FLOW)/eco/$(DESIGN)_final.def
+	$(TAPEOUT_MAKE) -k -j 1 route equiv check-route scan-shift four-state-gate spare-report spare-report-fails \
+	    EQUIV_NET=$(CI_14_ROUTE).v CHECK_ROUTE_DB=$(CI_14_ROUTE).odb CHECK_ROUTE_RPT=$(TAPEOUT_FLOW)/route/route.rpt \
+	    SCAN_NET=$(CI_14_ROUTE).v FOUR_STATE_GATE_NET=$(CI_14_ROUTE).v SPARE_DEF=$(CI_14_ROUTE).def
 
 # ----------------------------------------------------------------------------
 # Unit benches
