@@ -104,12 +104,17 @@ and GDS were not made by that target and not compared.
 CI
 --
 
-``make ci`` runs release 1.4's layout through its ECO stage with its
-equivalence, route, clock, scan, four-state and spare checks, beside the
-benches and releases 1.1 and 1.2. Release 1.3's layout is left to ``make
-grade-1g25``, and fill, GDS, views and the sign-off to the sign-off
-targets. The last CI of the hosting service passed in 2,040 s, past the
-30-minute aim.
+``make ci`` runs release 1.4's layout through detailed routing, with the
+equivalence, route DRC and slack, scan shift, four-state and spare checks
+of the routed netlist and DEF, beside the benches and releases 1.1 and
+1.2. With release 1.4's ECO stage in it, CI took 2,242 s in a clean clone
+of commit 871680c (the service's run at commit ed6362d took 2,040 s), past
+the 30-minute aim: the ECO's tree sizing alone took about 18 minutes. The
+ECO stage, the clock targets it closes and the port groups are left to
+``make tapeout-1.4`` and ``make signoff-1.4``, release 1.3's layout to
+``make grade-1g25``, and fill, GDS, views and the sign-off to the sign-off
+targets. Without the ECO, CI exited 0 after 1,623 s in a clean clone of
+commit fc23e69.
 
 Open Items
 ----------
