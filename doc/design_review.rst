@@ -234,7 +234,9 @@ with the run or check that now covers it.
 29  medium   CI was at the whole of its 30-minute aim, with the      ``make ci`` runs three groups side by side (benches
              grade's flow still to come.                             and mutants, releases 1.1 and 1.2, the grade), each
                                                                      in order at the pinned thread count; its time is in
-                                                                     the README.
+                                                                     the README. Release 1.4 took the grade's place and
+                                                                     stops at detailed routing, since its ECO stage put
+                                                                     CI at 2,242 s (1,623 s without it, commit fc23e69).
 === ======== ======================================================= =====================================================
 
 8. Release 1.3 Review
