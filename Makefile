@@ -628,7 +628,12 @@ port-groups-fails: $(PORT_GROUPS_RPT)
 # Every control cell must lie within this distance of a spare of each kind,
 # um (design specification, section 13.1).
 SPARE_DISTANCE := 45
-SPARE_REPORT    = python3 scripts/spare_report.py --settings $(FLOW_SETTINGS) --max-distance $(SPARE_DISTANCE)
+# The window fix of the design review (row 42), a 4-bit counter with a
+# compare and an enable, needs about 20 gates, 8 of them XOR or XNOR, and 4
+# flops within reach of every cell of the window.
+SPARE_LOGIC     := inv+buf+nand2+nor2+aoi21+oai21+aoi22+oai22+xor2+xnor2
+SPARE_REACH     := --reach window:xor2+xnor2:8 --reach window:sdff+rdff:4 --reach window:$(SPARE_LOGIC):20
+SPARE_REPORT    = python3 scripts/spare_report.py --settings $(FLOW_SETTINGS) --max-distance $(SPARE_DISTANCE) $(SPARE_REACH)
 
 # The final layout by default; CI gives the route stage's DEF.
 SPARE_DEF ?= $(FINAL_DEF)
@@ -671,6 +676,14 @@ spare-report-fails: $(SPARE_DEF)
 	    echo "spare_report refused the spare flop with its clock pin open, as it must"; \
 	else \
 	    cat $(SPARE_BAD_DIR)/spare_clock_open.log; echo "spare_report failed on the open clock pin, but not for it"; exit 1; \
+	fi
+	@if $(SPARE_REPORT) --def $(SPARE_DEF) --reach window:xor2+xnor2:10000 > $(SPARE_BAD_DIR)/spare_reach.log 2>&1; then \
+	    cat $(SPARE_BAD_DIR)/spare_reach.log; echo "spare_report passed 10,000 XOR and XNOR spares in reach of the window"; exit 1; \
+	elif grep -q "^MISS reach window xor2+xnor2 " $(SPARE_BAD_DIR)/spare_reach.log && \
+	     [ "$$(grep -c '^MISS' $(SPARE_BAD_DIR)/spare_reach.log)" = 1 ]; then \
+	    echo "spare_report refused a reach of 10,000 XOR and XNOR spares in the window, as it must"; \
+	else \
+	    cat $(SPARE_BAD_DIR)/spare_reach.log; echo "spare_report failed on the reach of 10,000, but not for it alone"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------

@@ -316,8 +316,12 @@ open.
                                                                      the worst (egress). Open: 45 um is what 68 groups
                                                                      reach over units that span the die.
 42  medium   A 20-gate window fix (a 4-bit counter with a compare    Four XOR and XNOR per group and 14 window groups.
-             and an enable, 8 XOR or XNOR) found fewer than 8 XOR    Open: the report checks the nearest spare of each
-             or XNOR within 25 um for 27% of the window's cells.     kind, not the count of a kind within reach.
+             and an enable, 8 XOR or XNOR) found fewer than 8 XOR    ``make spare-report`` counts the spares within the
+             or XNOR within 25 um for 27% of the window's cells.     45 um bound of every window cell and requires 8 XOR
+                                                                     or XNOR, 4 flops and 20 logic gates, with a bad case;
+                                                                     release 1.4 (run signoff_tapeout_first's layout) has
+                                                                     at least 20, 12 and 100. At the planned 25 um it
+                                                                     stays open.
 43  high     The clock targets were missed after the ECO: mean       The tree came out one level deeper (record
              insertion 372.2 ps, spread 34.3 ps at SS.               *Release 1.4, First Attempt*). Flops only in the
                                                                      control groups, cover placement, a second sizing

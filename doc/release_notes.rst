@@ -121,8 +121,9 @@ Open Items
 
 * The register spread and the egress offsets above.
 * The spares reach every control cell within 45 um, not the 25 um first
-  planned, and the report checks the nearest spare of each kind, not how
-  many are in reach (design review, row 42).
+  planned. Within 45 um every window cell has at least 20 XOR or XNOR
+  spares, 12 flops and 100 logic gates, which ``make spare-report`` now
+  requires (8, 4 and 20; design review, row 42).
 * The worst setup path at SS ends on an SRAM's address pin and, like the
   power and IR drop, rests on the typical-only SRAM views.
 

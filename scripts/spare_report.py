@@ -706,6 +706,44 @@ def report(args):
             print(f"PASS distance {kind} {worst[kind][0]:.1f} um at {worst[kind][1]} (limit {limit:g})")
 
     # ------------------------------------------------------------------------
+    # How many spares of the named kinds lie within the distance bound of each
+    # cell of a unit: a fix of several gates of one kind needs that many in
+    # reach, not only the nearest (--reach UNIT:KIND+KIND:COUNT).
+    if args.reach:
+        print()
+        print(f"2b. Spares within {args.max_distance:g} um of each cell, Manhattan between cell centres")
+        print(f"  {'unit':10s} {'kinds':16s} {'least':>6s} {'10%':>5s} {'median':>7s} {'required':>9s}")
+        for requirement in args.reach:
+            fields = requirement.split(":")
+            if len(fields) != 3 or not fields[2].isdigit():
+                raise ReportError(f"--reach {requirement!r} is not UNIT:KIND[+KIND]:COUNT")
+            unit, kind_text, required = fields[0], fields[1].split("+"), int(fields[2])
+            if unit not in control:
+                raise ReportError(f"--reach names {unit}, which is not a control unit")
+            missing = [kind for kind in kind_text if kind not in kinds]
+            if missing:
+                raise ReportError(f"--reach names kinds {missing}, which the settings do not list")
+            chosen = [index for kind in kind_text for index in spares[kind]]
+            if not chosen:
+                raise ReportError(f"--reach: no spares of {'+'.join(kind_text)} in the DEF")
+            points_x = centre_x[chosen]
+            points_y = centre_y[chosen]
+            counts = numpy.array([int(numpy.count_nonzero(numpy.abs(points_x - centre_x[index]) +
+                                                          numpy.abs(points_y - centre_y[index]) <= args.max_distance))
+                                  for index in members[unit]])
+            least = int(counts.min())
+            print(f"  {unit:10s} {'+'.join(kind_text):16s} {least:>6d} {int(numpy.percentile(counts, 10)):>5d} "
+                  f"{int(numpy.median(counts)):>7d} {required:>9d}")
+            if least < required:
+                short = int(numpy.count_nonzero(counts < required))
+                where = members[unit][int(counts.argmin())]
+                print(f"MISS reach {unit} {'+'.join(kind_text)} {least} within {args.max_distance:g} um (required {required})")
+                print(f"     {short} of {len(counts)} cells have fewer, the fewest at {names[where]}")
+                failures.append(f"reach {unit} {'+'.join(kind_text)} {least}")
+            else:
+                print(f"PASS reach {unit} {'+'.join(kind_text)} {least} within {args.max_distance:g} um (required {required})")
+
+    # ------------------------------------------------------------------------
     print()
     print("3. Wiring")
     unit_clocks = {unit: clock for unit, _, _, clock in settings["units"]}
@@ -768,6 +806,8 @@ def main():
     parser.add_argument("--settings", required=True, help="the FLOW_SETTINGS file")
     parser.add_argument("--max-distance", type=float, default=25.0, help="um")
     parser.add_argument("--control", default=CONTROL_UNITS, help="control units, comma separated")
+    parser.add_argument("--reach", action="append", default=[],
+                        help="UNIT:KIND[+KIND]:COUNT, the least count of those spares within the distance bound of each cell of UNIT")
     args = parser.parse_args()
     try:
         return report(args)
