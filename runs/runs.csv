@@ -36,3 +36,4 @@ tapeout_first,2430b9f+work,eco,16.3,0.0,5.7,0,0,,
 tapeout_second,ca1d2bb-one-pass,eco,21.1,0.0,11.0,0,0,,
 tapeout_third,ca1d2bb,eco,23.4,0.0,9.4,0,0,12830.1,86633
 signoff_tapeout_first,1db04fb,signoff,23.5,0.0,8.6,0,0,12830.1,86633
+signoff_tapeout_second,03d2fb1,signoff,23.5,0.0,8.6,0,0,12830.1,86633
