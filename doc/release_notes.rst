@@ -13,7 +13,7 @@ The releases are listed below, newest first.
 ======= ========================================= ======= ====================
 Release Content                                   Commit  Sign-off run
 ======= ========================================= ======= ====================
-1.4     tape-out layout of release 1.3            1db04fb signoff_tapeout_first
+1.4     tape-out layout of release 1.3            03d2fb1 signoff_tapeout_second
 1.3     1.25 GHz grade of release 1.2             a9bca51 signoff_grade_second
 1.2     DEPENDENT counter, ECO on release 1.1     f7f0c7f signoff_eco_third
 1.1     1.11 GHz layout, clock tree sized by ECO  a765ddf signoff_fifth
@@ -51,6 +51,12 @@ mended (commit 871680c) and passes on that run's build, as does the port
 group check added since (commit 0e3ed51); every other project check
 passed in the run. The record, with its before-and-after table against
 release 1.3, is runs/signoff_tapeout_first.rst.
+
+Run signoff_tapeout_second, the same target in a clean clone of commit
+03d2fb1, exited 0 after 9,656 s with SIGNOFF PASS and every project check
+passed, the hold-buffer count and the port groups included. Its layout,
+views and figures equal those of the first run byte for byte
+(runs/signoff_tapeout_second.rst).
 
 =============================== ==========================================
 Figure                          Release 1.4, run signoff_tapeout_first
