@@ -160,7 +160,9 @@ Flit    Bits         Request
 A node takes a request whose hop count is 0. It forwards any other request
 with its hop count less one, and forwards responses (operation 11) and
 frames with operation 00 unchanged, one cycle later. A frame whose valid
-drops before its third flit is discarded.
+drops before its third flit is discarded. A node that forwards such a frame
+passes on the flits that came. The node that would take it raises no
+request.
 
 For each request it takes, the node sends one response frame once the
 access is complete.
@@ -197,7 +199,7 @@ Address  Name               Release Domain Access Reset      Description
 ======== ================== ======= ====== ====== ========== ==============================================
 0x00     ID                 both    ring   RO     0x524C4E43 block identifier
 0x01     SCRATCH            both    ring   RW     0          scratch register
-0x02     STATUS             both    core   RO     0          [0] window empty, [1] flush running,
+0x02     STATUS             both    core   RO     0x1        [0] window empty, [1] flush running,
                                                              [2] ingress stalled
 0x03     CONTROL            both    core   WO     0          [0] write 1 to start a flush
 0x04     IDLE_LIMIT         both    core   RW     0x00100000 idle flush limit in core cycles, 0 disables
@@ -213,8 +215,12 @@ Address  Name               Release Domain Access Reset      Description
 0x0D     DEPENDENT          1.2     core   RO     0          packets dropped as dependent
 ======== ================== ======= ====== ====== ========== ==============================================
 
-Any other address answers with status bit 1 set and reads zero. In release
-1.1 this includes 0x0D, so a read of 0x0D with the core out of reset tells
+STATUS bit 0 reads 1 while the window holds no pivoted column, released rows
+included, so it reads 0 while only released rows are held.
+
+Any other address answers with status bit 1 set and reads zero while the
+core is out of reset. In core reset it answers as a core register does,
+with status bit 0. In release 1.1 this includes 0x0D, so a read of 0x0D with the core out of reset tells
 the two releases apart. ID reads the same in both.
 
 6. Resets
@@ -236,9 +242,10 @@ and an access in progress, and sets SCRATCH to 0; a core register write
 already passed to the core domain still takes effect there.
 
 ``s_axis_tready`` and ``m_axis_tvalid`` stay low from reset until the
-synchronized reset has been released. The first ingress beat can transfer in
-the third core cycle after ``core_rst_n`` rises, and the first ring frame
-can start in the third ring cycle after ``ring_rst_n`` rises.
+synchronized reset has been released. The first ingress beat can transfer
+at the fourth rising edge of core_clk after ``core_rst_n`` rises. The first
+flit of a ring frame can be sampled at the third rising edge of ring_clk
+after ``ring_rst_n`` rises.
 
 7. Contention
 =============
@@ -260,9 +267,17 @@ Slot: release read and engine read  both may run; the slot is freed when both ha
 Slot: reuse                         only after release read, engine passes and ingress fill end
 Ring register and counter update    a read returns the value before or after an update in the same
                                     cycle; the order is free
-Ring write of IDLE_LIMIT            takes effect the cycle after the request reaches the core domain
+Ring write of IDLE_LIMIT            takes effect the cycle after the request reaches the core domain.
+                                    A limit written at or below the count already reached starts the
+                                    idle flush at once.
 Flush and traffic                   a flush waits for the item in the eliminator, then retires every
                                     column; a packet whose header came before it is dropped at commit
+Flush requested while a flush is    it joins that flush, and EPOCH advances once. A request that meets
+pending or running (ring or idle    the end of that flush may start a second.
+limit)
+Redundancy check and a pending      a packet whose support becomes resolved only when a pending sweep
+sweep                               commits counts as redundant or, in release 1.2, as dependent. The
+                                    order is free.
 Core reset and ring access          the ring answers with status bit 0 and zero data
 Ring reset and core traffic         decoding is unaffected
 =================================== =================================================================

@@ -310,9 +310,13 @@ serial arithmetic over 2^16: s is newer than B when (s - B) mod 2^16 lies in
     discards up to and including the next tlast.
 11. The idle counter counts the core cycles in which ``s_axis_tready`` is
     high, ``s_axis_tvalid`` is low and the egress is not held by
-    ``m_axis_tready``. It clears at every commit. When it reaches the idle
-    limit (2^20, programmable from the ring, 0 disables it), the idle flush
-    runs. Backpressure from either side therefore never counts as idle.
+    ``m_axis_tready``. Only a commit that adds a row clears the counter.
+    When it reaches the idle limit (2^20, programmable from the ring, 0
+    disables it), the idle flush runs. A limit written at or below the count
+    already reached starts the idle flush at once. After the idle flush the
+    counter holds until the next such commit, so one idle period gives one
+    idle flush. A flush from the ring leaves the counter as it is.
+    Backpressure from either side never counts as idle.
 12. A flush, from the ring or from the idle limit, retires every column of
     the window under rule 4, oldest first, with sweeps and releases. The
     window is then empty, the epoch advances and the last released source
