@@ -179,10 +179,13 @@ Flit    Bits         Response
 
 A core register accessed while the core domain is in reset reads zero with
 status bit 0 set, and a write to it is ignored. Ring-domain registers
-answer at any time. The ring side learns that the core has left reset
-through a two-flop synchronizer, so status bit 0 stays set for up to three
-ring cycles after ``core_rst_n`` rises. A core counter reads
-zero either way, since the reset cleared it.
+answer at any time. Every core reset, however short, cancels the core
+register access in flight, which is then answered with status bit 0 and has
+no effect after the reset. An access answered with status bit 0 clear has
+taken effect exactly once. The ring side learns of a core reset, and that
+the core has left it, through a handshake across the two clocks, so status
+bit 0 stays set for up to seven ring cycles after ``core_rst_n`` rises. A
+core counter reads zero either way, since the reset cleared it.
 
 5. Registers
 ============

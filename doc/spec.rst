@@ -920,9 +920,14 @@ and passes every other address to ``rlnc_reg_cdc``, which holds the
 address, write flag and write data stable, raises a request, and on the
 core side gives ``rlnc_core_regs`` a one-cycle access pulse once the
 synchronized request rises. The core side returns the read data with its
-acknowledge, and each side resets its own half. The ring side learns that
-the core domain is in reset from a core-domain flag synchronized to
-ring_clk, and then answers at once with status bit 0.
+acknowledge, and each side resets its own half. A core reset raises
+``core_down``, which stays high until the ring side acknowledges it, so the
+ring side sees every core reset however short. The ring side then cancels
+the request in flight with status bit 0, and the core side takes no request
+until the acknowledge has fallen again with the request low. Only then does
+it raise ``core_alive``, and the ring side passes requests only while it
+sees ``core_alive`` high, ``core_down`` low and its acknowledge low. Any
+other request is answered at once with status bit 0.
 
 ========================= ===== ======= ===================================================
 Signal (core side)        Dir   Width   Meaning
