@@ -1202,6 +1202,50 @@ units-1.2: $(CHANGE_DESIGN)
 	$(call unit_benches,$(CHANGE_SRC),$(CHANGE_DESIGN),build/units_$(CHANGE))
 
 # ----------------------------------------------------------------------------
+# Ingress rate and register reset benches
+# ----------------------------------------------------------------------------
+
+# The rate bench sends systematic streams with a moving window start and
+# needs one packet every 69 cycles with no stall. The reset bench pulses
+# core_rst_n across ring writes of IDLE_LIMIT and CONTROL and checks each
+# answer against the register read back. Each runs on the RTL and bench
+# units of its release, prints its figures from the log, and passes only
+# where it ends with BENCH PASS and a zero exit status.
+RATE_BENCH_DIR   := build/rate_bench
+RATE_BENCH_UNITS := tb/rlnc_tb_pkg.sv tb/rlnc_tb_egress.sv tb/rlnc_tb_ring_master.sv
+RATE_FIGURES     := '^(stream|failed|calibration|sweep|trials|BENCH PASS|BENCH FAIL: [0-9])'
+
+# $(1) bench top, $(2) root of the bench units, $(3) design.json, $(4) log name
+define rate_bench
+	@mkdir -p $(RATE_BENCH_DIR)
+	@log=$(RATE_BENCH_DIR)/$(4).log; \
+	$(UNIT_RUN) $(1) $(UNIT_MODELS) $$(python3 scripts/design_files.py $(3)) \
+	    $(addprefix $(2)/,$(RATE_BENCH_UNITS)) tb/rate/$(1).sv > $$log 2>&1; \
+	status=$$?; \
+	grep -E $(RATE_FIGURES) $$log | head -n 60; \
+	grep -m 10 '^mismatch' $$log; \
+	if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log; then \
+	    echo "PASS  $(4)"; \
+	else \
+	    echo "FAIL  $(4), exit status $$status, see $$log"; exit 1; \
+	fi
+endef
+
+.PHONY: ingress-rate register-reset ingress-rate-1.2 register-reset-1.2
+
+ingress-rate:
+	$(call rate_bench,rlnc_ingress_rate_tb,.,design.json,ingress_rate)
+
+register-reset:
+	$(call rate_bench,rlnc_register_reset_tb,.,design.json,register_reset)
+
+ingress-rate-1.2: $(CHANGE_DESIGN)
+	$(call rate_bench,rlnc_ingress_rate_tb,$(CHANGE_SRC),$(CHANGE_DESIGN),ingress_rate_$(CHANGE))
+
+register-reset-1.2: $(CHANGE_DESIGN)
+	$(call rate_bench,rlnc_register_reset_tb,$(CHANGE_SRC),$(CHANGE_DESIGN),register_reset_$(CHANGE))
+
+# ----------------------------------------------------------------------------
 # Model and CI
 # ----------------------------------------------------------------------------
 
@@ -1214,7 +1258,8 @@ model-test:
 # with its equivalence and checks. The layouts keep their pinned thread
 # counts, so they give what make gives alone. Each group's output is printed
 # whole when it ends.
-CI_VERIFY := bench units coverage four-state four-state-fails model-test change-src-fails hold-buffers-fails mutants
+CI_VERIFY := bench units coverage four-state four-state-fails model-test change-src-fails hold-buffers-fails mutants \
+             ingress-rate register-reset ingress-rate-1.2 register-reset-1.2
 CI_LAYOUT := place early eco equiv check-route check-route-fails ci-1.2 check-clocks check-clocks-fails \
              scan-shift scan-shift-fails check-floorplan check-floorplan-fails cell-report
 
