@@ -436,8 +436,10 @@ In mode shift the tester holds ``scan_en`` at 1 and both resets inactive,
 and drives both clocks as section 4.3 describes. ``scan_en`` is static in
 both modes, 0 in mode func and 1 through shift. Its paths are timed only in
 mode shift, at 4.5 ns of the 10 ns period, and the tester changes it only
-with the clocks at the shift period. The four flops of the two reset
-synchronizers are asynchronous flops with no scan twin and lie on no chain.
+with the clocks at the shift period. The six flops of the three reset
+synchronizers (one for each reset, and one that carries the core reset to
+ring_clk in the register crossing) are asynchronous flops with no scan twin
+and lie on no chain.
 With both resets held inactive, the synchronized resets stay released
 while the chains shift.
 

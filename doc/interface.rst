@@ -182,10 +182,10 @@ status bit 0 set, and a write to it is ignored. Ring-domain registers
 answer at any time. Every core reset, however short, cancels the core
 register access in flight, which is then answered with status bit 0 and has
 no effect after the reset. An access answered with status bit 0 clear has
-taken effect exactly once. The ring side learns of a core reset, and that
-the core has left it, through a handshake across the two clocks, so status
-bit 0 stays set for up to seven ring cycles after ``core_rst_n`` rises. A
-core counter reads zero either way, since the reset cleared it.
+taken effect exactly once. The ring side sees a core reset at its next
+edge and releases it through a two-flop synchronizer, so status bit 0
+stays set for up to three ring cycles after ``core_rst_n`` rises. A core
+counter reads zero either way, since the reset cleared it.
 
 5. Registers
 ============

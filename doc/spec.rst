@@ -402,7 +402,9 @@ its asynchronous exceptions: no hold check, and wires bounded to one core
 period.
 
 Each reset is asynchronous at its port and passes through a two-flop
-synchronizer wrapper. Every other flop resets synchronously, because ASAP7
+synchronizer wrapper. The synchronized core reset also sets a third such
+synchronizer on ring_clk, in the register crossing (section 10.8). Every
+other flop resets synchronously, because ASAP7
 scan flops have no asynchronous reset, and every clock gate enable includes
 its domain's reset so that gated flops see it. The reset behavior of each
 domain is in the interface specification, section 6.
@@ -920,14 +922,14 @@ and passes every other address to ``rlnc_reg_cdc``, which holds the
 address, write flag and write data stable, raises a request, and on the
 core side gives ``rlnc_core_regs`` a one-cycle access pulse once the
 synchronized request rises. The core side returns the read data with its
-acknowledge, and each side resets its own half. A core reset raises
-``core_down``, which stays high until the ring side acknowledges it, so the
-ring side sees every core reset however short. The ring side then cancels
-the request in flight with status bit 0, and the core side takes no request
-until the acknowledge has fallen again with the request low. Only then does
-it raise ``core_alive``, and the ring side passes requests only while it
-sees ``core_alive`` high, ``core_down`` low and its acknowledge low. Any
-other request is answered at once with status bit 0.
+acknowledge, and each side resets its own half. The synchronized core
+reset also sets a reset synchronizer on ring_clk asynchronously, so the
+ring side sees every core reset, however short, at its next edge and until
+two ring cycles after it ends. Meanwhile it answers every request at once
+with status bit 0, and cancels the request in flight so. The core side's
+request synchronizer reads high through reset, and a request is taken only
+after it has been seen low, so a request raised before the reset ended is
+never run.
 
 ========================= ===== ======= ===================================================
 Signal (core side)        Dir   Width   Meaning

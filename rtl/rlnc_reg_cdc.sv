@@ -33,13 +33,9 @@ module rlnc_reg_cdc (
   logic [7:0]  hold_address;
   logic [31:0] hold_write_data;
   logic        acknowledge_seen;
-  logic        core_down_seen;
-  logic        core_alive_seen;
-  logic        down_acknowledge;
+  logic        core_reset_seen;
 
   logic        acknowledge;
-  logic        core_down;
-  logic        core_alive;
   logic [31:0] read_hold;
   logic        unknown_hold;
 
@@ -50,18 +46,14 @@ module rlnc_reg_cdc (
     .data_out (acknowledge_seen)
   );
 
-  rlnc_sync u_core_down_sync (
-    .clk      (ring_clk),
-    .reset    (ring_reset),
-    .data_in  (core_down),
-    .data_out (core_down_seen)
-  );
-
-  rlnc_sync u_core_alive_sync (
-    .clk      (ring_clk),
-    .reset    (ring_reset),
-    .data_in  (core_alive),
-    .data_out (core_alive_seen)
+  // Core reset in the ring domain
+  // The core reset sets this synchronizer asynchronously, so the ring side
+  // sees every core reset, however short, before its next edge, and keeps
+  // seeing it until two ring cycles after the core reset ends.
+  rlnc_reset_sync u_core_reset_sync (
+    .clk        (ring_clk),
+    .reset_in_n (!core_reset),
+    .reset_out  (core_reset_seen)
   );
 
   // Hold registers
@@ -76,19 +68,16 @@ module rlnc_reg_cdc (
   end
 
   // Handshake
-  // A core reset raises core_down until the ring side acknowledges it, so the
-  // ring side sees every core reset, however short. It cancels the request in
-  // flight with status bit 0, and the core side runs no request until that
-  // handshake has ended and the ring side has seen it alive again.
+  // A core reset cancels the request in flight with status bit 0. The core
+  // side never runs a request that was raised before its reset ended, so
+  // both sides agree on every cancelled request.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      pending          <= 1'b0;
-      ring_request     <= 1'b0;
-      response         <= 1'b0;
-      down_acknowledge <= 1'b0;
+      pending      <= 1'b0;
+      ring_request <= 1'b0;
+      response     <= 1'b0;
     end else begin
-      response         <= 1'b0;
-      down_acknowledge <= core_down_seen && (down_acknowledge || !ring_request);
+      response <= 1'b0;
 
       if (request) begin
         pending <= 1'b1;
@@ -96,14 +85,14 @@ module rlnc_reg_cdc (
 
       if (pending && !ring_request && !acknowledge_seen) begin
         pending <= 1'b0;
-        if (core_alive_seen && !core_down_seen && !down_acknowledge) begin
+        if (!core_reset_seen) begin
           ring_request <= 1'b1;
         end else begin
           response <= 1'b1;
         end
       end
 
-      if (ring_request && (acknowledge_seen || core_down_seen)) begin
+      if (ring_request && (acknowledge_seen || core_reset_seen)) begin
         ring_request <= 1'b0;
         response     <= 1'b1;
       end
@@ -114,7 +103,7 @@ module rlnc_reg_cdc (
   // Read data is taken only once the synchronized acknowledge is high, so the
   // core-side hold register is stable.
   always_ff @(posedge ring_clk) begin
-    if (ring_request && acknowledge_seen && !core_down_seen) begin
+    if (ring_request && acknowledge_seen && !core_reset_seen) begin
       response_status    <= {unknown_hold, 1'b0};
       response_read_data <= read_hold;
     end else begin
@@ -128,41 +117,29 @@ module rlnc_reg_cdc (
   // ---------------------------------------------------------------------------
 
   logic request_seen;
-  logic down_acknowledge_seen;
+  logic request_armed;
 
-  rlnc_sync u_request_sync (
+  // The synchronized request reads high through reset, so a request raised
+  // before the reset ended is never taken: it must be seen low first.
+  rlnc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
     .clk      (core_clk),
     .reset    (core_reset),
     .data_in  (ring_request),
     .data_out (request_seen)
   );
 
-  rlnc_sync u_down_acknowledge_sync (
-    .clk      (core_clk),
-    .reset    (core_reset),
-    .data_in  (down_acknowledge),
-    .data_out (down_acknowledge_seen)
-  );
-
-  // Reset handshake
-  // core_down falls once the ring side has acknowledged it, and core_alive
-  // rises only after that acknowledge has fallen again with no request
-  // raised, so a stale acknowledge from an earlier reset opens nothing.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      access      <= 1'b0;
-      acknowledge <= 1'b0;
-      core_down   <= 1'b1;
-      core_alive  <= 1'b0;
+      access        <= 1'b0;
+      acknowledge   <= 1'b0;
+      request_armed <= 1'b0;
     end else begin
-      if (core_down && down_acknowledge_seen) begin
-        core_down <= 1'b0;
+      if (!request_seen) begin
+        request_armed <= 1'b1;
       end
-      if (!core_down && !core_alive && !down_acknowledge_seen && !request_seen) begin
-        core_alive <= 1'b1;
-      end
-
-      access <= core_alive && request_seen && !acknowledge && !access;
+      access <= request_armed && request_seen && !acknowledge && !access;
       if (access) begin
         acknowledge <= 1'b1;
       end else if (!request_seen) begin

@@ -2,7 +2,9 @@
 // rlnc_sync.sv  Two-flop synchronizer for one level signal
 // ============================================================================
 
-module rlnc_sync (
+module rlnc_sync #(
+  parameter logic RESET_VALUE = 1'b0
+) (
   input  logic clk,
   input  logic reset,
   input  logic data_in,
@@ -14,8 +16,8 @@ module rlnc_sync (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      first_stage  <= 1'b0;
-      second_stage <= 1'b0;
+      first_stage  <= RESET_VALUE;
+      second_stage <= RESET_VALUE;
     end else begin
       first_stage  <= data_in;
       second_stage <= first_stage;

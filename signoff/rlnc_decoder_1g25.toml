@@ -84,8 +84,13 @@ reason = "the tester holds both resets inactive while the chains shift"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_cdc.ring_request", "u_reg_cdc.acknowledge", "u_reg_cdc.core_down", "u_reg_cdc.core_alive", "u_reg_cdc.down_acknowledge"]
-reason = "four-phase request and acknowledge of the register crossing, and the four-phase handshake of a core reset with the core side's alive flag, each into a two-flop synchronizer"
+from   = ["u_reg_cdc.ring_request", "u_reg_cdc.acknowledge"]
+reason = "four-phase request and acknowledge of the register crossing, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.second_stage"]
+reason = "the synchronized core reset sets the register crossing's ring-side reset synchronizer asynchronously and is released through its two flops, so the ring side sees every core reset"
 
 [[crossing]]
 scheme = "qualified"
