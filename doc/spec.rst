@@ -234,6 +234,14 @@ each slot an allocation bit, a fill bit and a count of engine passes that
 will still access it. It runs the window protocol of section 5 one action at
 a time and issues eliminator items, commits, engine jobs and releases.
 
+A slide over columns behind P retires them in one cycle. B moves to W, or to
+P where W lies beyond it, and the slots of those columns are freed one a
+cycle afterwards through a second port of the slot table. A commit whose
+lead column that scan has still to read waits for it. A slide that a
+stream of systematic packets makes therefore costs the ingress no cycle,
+whether W is each packet's own source or jumps over up to 64 released
+columns.
+
 4.7 Egress
 ----------
 
@@ -305,6 +313,8 @@ serial arithmetic over 2^16: s is newer than B when (s - B) mod 2^16 lies in
    resolved and a column has been pivoted since its last sweep.
 9. A retired column's slot returns to the free list when its release read
    has ended and every engine pass that accesses the slot has finished.
+   The slots of columns that a slide retires together return one a cycle
+   after it.
 10. A packet whose length is wrong is dropped at its tlast and has no effect
     beyond its header's slide. After 69 beats without tlast, the parser
     discards up to and including the next tlast.
@@ -325,10 +335,11 @@ serial arithmetic over 2^16: s is newer than B when (s - B) mod 2^16 lies in
 
 The rules leave some points open, and these are settled as follows.
 
-* A slide retires columns one at a time only while a pivoted column remains
-  at or after P. Once the last one has retired, the rest of the slide sets
-  B and P to W as rule 3 does, so the columns skipped that way are not
-  counted as lost. A flush likewise retires columns until no pivoted column
+* A slide retires columns while the window holds a pivoted column,
+  released columns behind P included. Those behind P retire together, and
+  those at or after P one at a time. Once the last one has retired, the rest
+  of the slide sets B and P to W as rule 3 does, so the columns skipped that
+  way are not counted as lost. B stops at W. A flush likewise retires columns until no pivoted column
   remains.
 * A vector with no nonzero coefficient is redundant.
 * A packet counts once. A stale or redundant packet counts at its header

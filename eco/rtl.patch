@@ -77,7 +77,7 @@ diff -ru a/rtl/rlnc_window.sv b/rtl/rlnc_window.sv
    output logic                                event_release,
    output logic                                event_lost,
  
-@@ -318,6 +319,7 @@
+@@ -354,6 +355,7 @@
    logic   event_length_next;
    logic   event_stale_next;
    logic   event_redundant_next;
@@ -85,7 +85,7 @@ diff -ru a/rtl/rlnc_window.sv b/rtl/rlnc_window.sv
    logic   event_lost_next;
  
    always_comb begin
-@@ -355,6 +357,7 @@
+@@ -392,6 +394,7 @@
      event_length_next    = 1'b0;
      event_stale_next     = 1'b0;
      event_redundant_next = 1'b0;
@@ -93,7 +93,7 @@ diff -ru a/rtl/rlnc_window.sv b/rtl/rlnc_window.sv
      event_lost_next      = 1'b0;
  
      case (state)
-@@ -384,7 +387,7 @@
+@@ -422,7 +425,7 @@
              end_take_next        = 1'b1;
              packet_end           = 1'b1;
              packet_drop          = 1'b1;
@@ -101,8 +101,8 @@ diff -ru a/rtl/rlnc_window.sv b/rtl/rlnc_window.sv
 +            event_dependent_next = 1'b1;
            end
          end else if (packet_pending && end_valid && packet_reduced && packet_filled_now) begin
-           if (!packet_job_needed || job_ok) begin
-@@ -880,6 +883,7 @@
+           if ((!packet_job_needed || job_ok) && !scan_hold) begin
+@@ -1015,6 +1018,7 @@
        event_length    <= 1'b0;
        event_stale     <= 1'b0;
        event_redundant <= 1'b0;
@@ -110,7 +110,7 @@ diff -ru a/rtl/rlnc_window.sv b/rtl/rlnc_window.sv
        event_release   <= 1'b0;
        event_lost      <= 1'b0;
      end else begin
-@@ -893,6 +897,7 @@
+@@ -1028,6 +1032,7 @@
        event_length    <= event_length_next;
        event_stale     <= event_stale_next;
        event_redundant <= event_redundant_next;

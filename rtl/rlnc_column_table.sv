@@ -21,6 +21,9 @@ module rlnc_column_table
   input  logic                          retire,
   input  logic [COLUMNS-1:0]            base_select,
   input  logic [COLUMNS-1:0]            pointer_select,
+  input  logic                          range_retire,
+  input  logic [COLUMNS-1:0]            range_mask,
+  input  logic [COLUMN_BITS-1:0]        scan_column,
 
   output logic [COLUMNS-1:0]            pivoted,
   output logic [COLUMNS-1:0]            resolved,
@@ -32,19 +35,26 @@ module rlnc_column_table
   output logic                          pointer_resolved,
   output logic                          pointer_swept,
   output logic [SLOT_BITS-1:0]          pointer_slot,
+  output logic [SLOT_BITS-1:0]          scan_slot,
   output logic                          empty
 );
 
   logic [COLUMNS-1:0] swept;
   logic [COLUMNS-1:0] pivot_select;
   logic [COLUMNS-1:0] sweep_select;
+  logic [COLUMNS-1:0] scan_select;
+  logic [COLUMNS-1:0] retire_select;
 
   always_comb begin
     pivot_select = '0;
     sweep_select = '0;
+    scan_select  = '0;
     pivot_select[pivot_column] = 1'b1;
     sweep_select[sweep_column] = 1'b1;
+    scan_select[scan_column]   = 1'b1;
   end
+
+  assign retire_select = ({COLUMNS{retire}} & base_select) | ({COLUMNS{range_retire}} & range_mask);
 
   // ---------------------------------------------------------------------------
   // Flags
@@ -73,10 +83,10 @@ module rlnc_column_table
         resolved <= resolved | sweep_select;
       end
 
-      if (retire) begin
-        pivoted  <= pivoted & ~base_select;
-        resolved <= resolved & ~base_select;
-        swept    <= swept & ~base_select;
+      if (retire || range_retire) begin
+        pivoted  <= pivoted & ~retire_select;
+        resolved <= resolved & ~retire_select;
+        swept    <= swept & ~retire_select;
       end
     end
   end
@@ -90,24 +100,28 @@ module rlnc_column_table
   end
 
   // ---------------------------------------------------------------------------
-  // Base and pointer views
+  // Base, pointer and scan views
   // ---------------------------------------------------------------------------
 
   logic [SLOT_BITS-1:0] base_slot_select;
   logic [SLOT_BITS-1:0] pointer_slot_select;
+  logic [SLOT_BITS-1:0] scan_slot_select;
 
   always_comb begin
     base_slot_select    = '0;
     pointer_slot_select = '0;
+    scan_slot_select    = '0;
     for (int c = 0; c < COLUMNS; c++) begin
       base_slot_select    = base_slot_select    | ({SLOT_BITS{base_select[c]}}    & slots[SLOT_BITS*c +: SLOT_BITS]);
       pointer_slot_select = pointer_slot_select | ({SLOT_BITS{pointer_select[c]}} & slots[SLOT_BITS*c +: SLOT_BITS]);
+      scan_slot_select    = scan_slot_select    | ({SLOT_BITS{scan_select[c]}}    & slots[SLOT_BITS*c +: SLOT_BITS]);
     end
   end
 
   always_ff @(posedge clk) begin
     base_slot    <= base_slot_select;
     pointer_slot <= pointer_slot_select;
+    scan_slot    <= scan_slot_select;
   end
 
   always_ff @(posedge clk) begin

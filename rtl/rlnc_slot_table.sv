@@ -12,6 +12,8 @@ module rlnc_slot_table
   input  logic [SLOT_BITS-1:0]                allocate_slot,
   input  logic                                unallocate,
   input  logic [SLOT_BITS-1:0]                unallocate_slot,
+  input  logic                                retired_free,
+  input  logic [SLOT_BITS-1:0]                retired_free_slot,
   input  logic                                job_add,
   input  logic [SLOT_BITS-1:0]                job_add_slot,
   input  logic                                release_add,
@@ -130,7 +132,7 @@ module rlnc_slot_table
           allocated[s] <= 1'b1;
           filling[s]   <= 1'b1;
         end else begin
-          if (unallocate && (unallocate_slot == SLOT)) begin
+          if ((unallocate && (unallocate_slot == SLOT)) || (retired_free && (retired_free_slot == SLOT))) begin
             allocated[s] <= 1'b0;
           end
           if (fill_done_q && (fill_slot_q == SLOT)) begin
@@ -149,6 +151,10 @@ module rlnc_slot_table
                      !((read_count[s] == '1) && (read_add != '0)));
     assert property (@(posedge clk) disable iff (reset)
                      !((write_count[s] == '1) && write_add));
+    assert property (@(posedge clk) disable iff (reset)
+                     !(retired_free && (retired_free_slot == SLOT) && !allocated[s]));
+    assert property (@(posedge clk) disable iff (reset)
+                     !(retired_free && unallocate && (retired_free_slot == SLOT) && (unallocate_slot == SLOT)));
   end
 
   // ---------------------------------------------------------------------------

@@ -77,10 +77,11 @@ module rlnc_window
 
   localparam int SPAN_BITS = COLUMN_BITS + 1;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     STATE_IDLE,
     STATE_HEADER_DIFF,
     STATE_HEADER_PLACE,
+    STATE_RETIRE_RANGE,
     STATE_RETIRE,
     STATE_RETIRE_SWEEP,
     STATE_BASE_DIFF,
@@ -105,6 +106,24 @@ module rlnc_window
     select         = '0;
     select[column] = 1'b1;
     return select;
+  endfunction
+
+  function automatic logic [COLUMNS-1:0] columns_below(input logic [COLUMN_BITS-1:0] column);
+    logic [COLUMNS-1:0] below;
+    for (int c = 0; c < COLUMNS; c++) begin
+      below[c] = (COLUMN_BITS'(c) < column);
+    end
+    return below;
+  endfunction
+
+  // Columns from first up to last, modulo the window
+  function automatic logic [COLUMNS-1:0] columns_from(input logic [COLUMN_BITS-1:0] first,
+                                                      input logic [COLUMN_BITS-1:0] last);
+    logic [COLUMNS-1:0] above_first;
+    logic [COLUMNS-1:0] below_last;
+    above_first = ~columns_below(first);
+    below_last  = columns_below(last);
+    return (last >= first) ? (above_first & below_last) : (above_first | below_last);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -132,6 +151,15 @@ module rlnc_window
   logic [SEQ_BITS-1:0]           jump_distance;
   logic                          jump_ok;
   logic [COLUMNS-1:0]            stale_mask;
+  logic [COLUMNS-1:0]            range_mask;
+  logic [SPAN_BITS-1:0]          range_count;
+  logic                          range_within;
+
+  logic [COLUMN_BITS-1:0]        scan_column;
+  logic [COLUMN_BITS-1:0]        scan_left;
+  logic                          scan_active;
+  logic                          scan_hit;
+  logic                          scan_hold;
 
   logic                          packet_pending;
   logic                          packet_stored;
@@ -174,6 +202,7 @@ module rlnc_window
   logic                          sweep_start;
   logic                          sweep_commit;
   logic                          retire;
+  logic                          range_retire;
   logic [COLUMNS-1:0]            pivoted;
   logic [COLUMNS-1:0]            resolved;
   logic                          base_pivoted;
@@ -183,6 +212,7 @@ module rlnc_window
   logic                          pointer_swept;
   logic [SLOT_BITS-1:0]          pointer_slot;
   logic                          pointer_write_idle;
+  logic [SLOT_BITS-1:0]          scan_slot;
   logic                          empty;
 
   rlnc_column_table u_columns (
@@ -199,6 +229,9 @@ module rlnc_window
     .retire           (retire),
     .base_select      (base_select),
     .pointer_select   (pointer_select),
+    .range_retire     (range_retire),
+    .range_mask       (range_mask),
+    .scan_column      (scan_column),
     .pivoted          (pivoted),
     .resolved         (resolved),
     .slots            (elim_slots),
@@ -208,6 +241,7 @@ module rlnc_window
     .pointer_resolved (pointer_resolved),
     .pointer_swept    (pointer_swept),
     .pointer_slot     (pointer_slot),
+    .scan_slot        (scan_slot),
     .empty            (empty)
   );
 
@@ -232,6 +266,8 @@ module rlnc_window
     .allocate_slot     (pick_slot),
     .unallocate        (unallocate),
     .unallocate_slot   (unallocate_slot),
+    .retired_free      (scan_hit),
+    .retired_free_slot (scan_slot),
     .job_add           (job_next),
     .job_add_slot      (job_dest_next),
     .release_add       (release_next),
@@ -341,6 +377,7 @@ module rlnc_window
     sweep_start          = 1'b0;
     sweep_commit         = 1'b0;
     retire               = 1'b0;
+    range_retire         = 1'b0;
     allocate             = 1'b0;
     unallocate           = 1'b0;
     unallocate_slot      = packet_slot;
@@ -365,7 +402,8 @@ module rlnc_window
 
       // A resolved row committed at the pointer with no job is released in
       // its commit cycle, ahead of the views, for the systematic latency. A
-      // sweep reduced during a tlast wait commits after that packet.
+      // sweep reduced during a tlast wait commits after that packet. A commit
+      // whose lead column the slot scan has yet to read waits for it.
 
       STATE_IDLE: begin
         if (packet_pending && end_valid && packet_dropped) begin
@@ -387,7 +425,7 @@ module rlnc_window
             event_redundant_next = 1'b1;
           end
         end else if (packet_pending && end_valid && packet_reduced && packet_filled_now) begin
-          if (!packet_job_needed || job_ok) begin
+          if ((!packet_job_needed || job_ok) && !scan_hold) begin
             end_take_next     = 1'b1;
             packet_end        = 1'b1;
             packet_accept     = 1'b1;
@@ -424,7 +462,13 @@ module rlnc_window
           if (empty) begin
             state_next = (jump_ok || !last_valid) ? STATE_BASE_DIFF : STATE_STALE_DIFF;
           end else if (newer(slide_distance)) begin
-            state_next = jump_ok ? STATE_RETIRE : STATE_STALE_DIFF;
+            if (!jump_ok) begin
+              state_next = STATE_STALE_DIFF;
+            end else if (span == '0) begin
+              state_next = STATE_RETIRE;
+            end else if (!scan_active) begin
+              state_next = STATE_RETIRE_RANGE;
+            end
           end else if (slide_distance == '0) begin
             state_next = STATE_CHECK;
             slide_exit = 1'b1;
@@ -437,6 +481,23 @@ module rlnc_window
       // -----------------------------------------------------------------------
       // Base column retirement
       // -----------------------------------------------------------------------
+
+      // Columns behind the pointer up to W retire together, and the scan
+      // frees their slots after the base column's. When B reaches W with the
+      // window empty, the last release is W - 1 and the base set would give
+      // W again, so the check follows directly.
+
+      STATE_RETIRE_RANGE: begin
+        range_retire    = 1'b1;
+        unallocate      = base_pivoted;
+        unallocate_slot = base_slot;
+        if (range_within) begin
+          state_next = STATE_CHECK;
+          slide_exit = 1'b1;
+        end else begin
+          state_next = STATE_RETIRE;
+        end
+      end
 
       STATE_RETIRE: begin
         if (!settled_views) begin
@@ -618,7 +679,7 @@ module rlnc_window
 
   logic action;
 
-  assign action = pivot || sweep_start || sweep_commit || retire || pointer_step
+  assign action = pivot || sweep_start || sweep_commit || retire || range_retire || pointer_step
                || base_load || flush_end || job_next || unallocate;
 
   always_ff @(posedge clk) begin
@@ -665,6 +726,10 @@ module rlnc_window
         pointer        <= base;
         span           <= '0;
         pointer_select <= base_select;
+      end else if (range_retire) begin
+        base        <= range_within ? window_start : pointer;
+        base_select <= range_within ? column_select(window_start[COLUMN_BITS-1:0]) : pointer_select;
+        span        <= range_within ? span - SPAN_BITS'(slide_distance) : '0;
       end else begin
         if (base_step) begin
           base        <= base + 1'b1;
@@ -704,6 +769,8 @@ module rlnc_window
       window_start   <= header_window_start;
       slide_distance <= header_window_start - base;
       jump_distance  <= header_window_start + SEQ_BITS'(COLUMNS - 1) - (last_valid ? last_released : base);
+    end else if (range_retire) begin
+      slide_distance <= range_within ? '0 : slide_distance - SEQ_BITS'(span);
     end else if (base_step) begin
       slide_distance <= slide_distance - 1'b1;
     end
@@ -727,6 +794,74 @@ module rlnc_window
           stale_mask[c] <= 1'b1;
         end
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Retired range and slot scan
+  // ---------------------------------------------------------------------------
+
+  // The range runs from B to W or to P, whichever comes first, so it holds
+  // released columns only, each with a slot. Both ends are decoded side by
+  // side, so the compare of W with P only selects between them. The scan
+  // then reads the slots one a cycle from B + 1 and frees them through the
+  // slot table's second port.
+
+  logic               range_within_next;
+  logic               range_full;
+  logic [COLUMNS-1:0] range_to_window;
+  logic [COLUMNS-1:0] range_to_pointer;
+
+  assign range_within_next = (slide_distance <= SEQ_BITS'(span));
+  assign range_full        = span[COLUMN_BITS] && (slide_distance[SEQ_BITS-1:COLUMN_BITS] != '0);
+  assign range_to_window   = columns_from(base[COLUMN_BITS-1:0], window_start[COLUMN_BITS-1:0]);
+  assign range_to_pointer  = columns_from(base[COLUMN_BITS-1:0], pointer[COLUMN_BITS-1:0]);
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_HEADER_PLACE) begin
+      if (range_full) begin
+        range_mask <= '1;
+      end else begin
+        range_mask <= range_within_next ? range_to_window : range_to_pointer;
+      end
+      range_count  <= range_within_next ? SPAN_BITS'(slide_distance) : span;
+      range_within <= range_within_next;
+    end
+  end
+
+  // The columns still to be read are scan_left from scan_column on. The hold
+  // is registered, so it is also raised for the cycle after a range retire
+  // or a new lead, whose own test only follows a cycle later.
+
+  logic scan_lead_left;
+
+  assign scan_lead_left = scan_active && (COLUMN_BITS'(packet_lead - scan_column) < scan_left);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scan_hold <= 1'b0;
+    end else begin
+      scan_hold <= range_retire || scan_lead_left || (elim_done && scan_active);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scan_active <= 1'b0;
+      scan_hit    <= 1'b0;
+      scan_left   <= '0;
+    end else if (range_retire) begin
+      scan_active <= (range_count != SPAN_BITS'(1));
+      scan_hit    <= 1'b0;
+      scan_left   <= COLUMN_BITS'(range_count - 1'b1);
+      scan_column <= base[COLUMN_BITS-1:0] + 1'b1;
+    end else if (scan_active) begin
+      scan_active <= (scan_left != COLUMN_BITS'(1));
+      scan_hit    <= 1'b1;
+      scan_left   <= scan_left - 1'b1;
+      scan_column <= scan_column + 1'b1;
+    end else begin
+      scan_hit <= 1'b0;
     end
   end
 
@@ -932,6 +1067,11 @@ module rlnc_window
 
   assert property (@(posedge clk) disable iff (reset) !(elim_done && !item_running));
   assert property (@(posedge clk) disable iff (reset) span <= SPAN_BITS'(COLUMNS));
-  assert property (@(posedge clk) disable iff (reset) !(pivot && (sweep_start || sweep_commit || retire)));
+  assert property (@(posedge clk) disable iff (reset) !(pivot && (sweep_start || sweep_commit || retire || range_retire)));
+  assert property (@(posedge clk) disable iff (reset) !(pivot && scan_lead_left));
+  assert property (@(posedge clk) disable iff (reset) !(range_retire && |(range_mask & ~pivoted)));
+  assert property (@(posedge clk) disable iff (reset) !(range_retire && ($countones(range_mask) != int'(range_count))));
+  assert property (@(posedge clk) disable iff (reset) !(range_retire && ((span == '0) || !newer(slide_distance))));
+  assert property (@(posedge clk) disable iff (reset) !(scan_active && (scan_left == '0)));
 
 endmodule
