@@ -18,26 +18,21 @@ set_clock_uncertainty -hold  8   [get_clocks core_clk]
 set_clock_uncertainty -setup 250 [get_clocks ring_clk]
 set_clock_uncertainty -hold  8   [get_clocks ring_clk]
 
-# ----------------------------------------------------------------------------
-# Mode
-# ----------------------------------------------------------------------------
-
-# Scan shift is on throughout this mode.
-set_case_analysis 1 [get_ports scan_en]
-
 source constraints/rlnc_decoder.common.sdc
 
 # ----------------------------------------------------------------------------
 # ring_clk and core_clk in shift
 # ----------------------------------------------------------------------------
 
-# With scan_en at 1 every scan flop captures its scan input, so the functional
-# paths between the two clocks, which end on D pins, carry nothing in this
-# mode. The cells' hold arcs on D hold no scan_en condition, so the timer would
-# still check them against the in-phase clocks, whose trees differ by 130 to
-# 240 ps: their hold checks are cut, and their setup stays timed as a bound.
-# Paths that end on a scan input or a lockup latch, the chain links, stay
-# timed for both, and so does every path within one clock.
+# The tester holds scan_en at 1 through every shift cycle, so every scan flop
+# captures its scan input and the functional paths between the two clocks,
+# which end on D pins, carry nothing in this mode. scan_en itself is left
+# free here, so that its own paths to the scan enables and clock gates are
+# timed at the budget below. The cells' hold arcs on D hold no scan_en
+# condition, so the timer would check them against the in-phase clocks, whose
+# trees differ by 130 to 240 ps: their hold checks are cut, and their setup
+# stays timed as a bound. Paths that end on a scan input, a scan enable or a
+# lockup latch stay timed for both, and so does every path within one clock.
 proc functional_data_pins {clock} {
     set pins {}
     foreach pin [all_registers -clock $clock -edge_triggered -data_pins] {

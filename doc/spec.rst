@@ -392,7 +392,8 @@ core_clk     900 ps, setup uncertainty 25 ps, hold 8 ps, timed at SS
 ring_clk     10 ns, setup uncertainty 250 ps, hold 8 ps, asynchronous
              to core_clk
 mode func    both clocks at their functional periods, ``scan_en`` at 0
-mode shift   both clocks at 10 ns, in phase, ``scan_en`` at 1, 16 chains
+mode shift   both clocks at 10 ns, in phase, ``scan_en`` at 1 and timed,
+             16 chains
 ============ ==========================================================
 
 In mode shift the tester drives ``core_clk`` and ``ring_clk`` from one
@@ -407,7 +408,9 @@ links are timed for setup and hold at SS and FF like any other scan link.
 The functional paths between the two clocks end on D pins, which capture
 nothing while ``scan_en`` selects the scan input, so the shift constraints
 cut the hold checks of those paths, keep their setup as a bound, and keep
-every path that ends on a scan input or a latch.
+every path that ends on a scan input or a latch. The shift constraints hold
+no case on ``scan_en``, so its paths to the scan enables and the clock gates
+are timed at 4.5 ns of the 10 ns period, as the tester drives it.
 In mode func the clocks stay asynchronous, and the register crossing keeps
 its asynchronous exceptions: no hold check, and wires bounded to one core
 period.
