@@ -1245,6 +1245,39 @@ ingress-rate-1.2: $(CHANGE_DESIGN)
 register-reset-1.2: $(CHANGE_DESIGN)
 	$(call rate_bench,rlnc_register_reset_tb,$(CHANGE_SRC),$(CHANGE_DESIGN),register_reset_$(CHANGE))
 
+# Each bench must fail on the RTL that it was written against: the crossing
+# that answers a cancelled write 01 and runs it anyway, and the window whose
+# slides stall the ingress. The patches in tests/cases put that RTL back into
+# a copy of release 1.1's.
+RATE_BAD_DIR := $(RATE_BENCH_DIR)/bad
+
+# $(1) bench top, $(2) patch, $(3) name, $(4) the failure that the log must show
+define rate_bench_fails
+	@rm -rf $(RATE_BAD_DIR)/$(3) && mkdir -p $(RATE_BAD_DIR)/$(3)
+	@cp -r rtl $(RATE_BAD_DIR)/$(3)/
+	@patch -s -p1 -d $(RATE_BAD_DIR)/$(3) < $(2)
+	@sed 's|"rtl/|"$(RATE_BAD_DIR)/$(3)/rtl/|' design.json > $(RATE_BAD_DIR)/$(3)/design.json
+	@log=$(RATE_BAD_DIR)/$(3).log; \
+	$(UNIT_RUN) $(1) $(UNIT_MODELS) $$(python3 scripts/design_files.py $(RATE_BAD_DIR)/$(3)/design.json) \
+	    $(RATE_BENCH_UNITS) tb/rate/$(1).sv > $$log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || grep -q "^BENCH PASS" $$log; then \
+	    echo "$(1) passed the $(3) RTL, see $$log"; exit 1; \
+	elif grep -Eq $(4) $$log; then \
+	    echo "$(1) failed the $(3) RTL, as it must"; \
+	else \
+	    echo "$(1) failed the $(3) RTL, but not for it, see $$log"; exit 1; \
+	fi
+endef
+
+.PHONY: ingress-rate-fails register-reset-fails
+
+ingress-rate-fails:
+	$(call rate_bench_fails,rlnc_ingress_rate_tb,tests/cases/window_stall.patch,window_stall,'^stream a .*stall cycles +[1-9]')
+
+register-reset-fails:
+	$(call rate_bench_fails,rlnc_register_reset_tb,tests/cases/reset_cancel.patch,reset_cancel,'^mismatch')
+
 # ----------------------------------------------------------------------------
 # Model and CI
 # ----------------------------------------------------------------------------
@@ -1259,7 +1292,7 @@ model-test:
 # counts, so they give what make gives alone. Each group's output is printed
 # whole when it ends.
 CI_VERIFY := bench units coverage four-state four-state-fails model-test change-src-fails hold-buffers-fails mutants \
-             ingress-rate register-reset ingress-rate-1.2 register-reset-1.2
+             ingress-rate register-reset ingress-rate-1.2 register-reset-1.2 ingress-rate-fails register-reset-fails
 CI_LAYOUT := place early eco equiv check-route check-route-fails ci-1.2 check-clocks check-clocks-fails \
              scan-shift scan-shift-fails check-floorplan check-floorplan-fails cell-report
 
