@@ -178,8 +178,13 @@ set hold_cells         {}
 # Routing
 # ----------------------------------------------------------------------------
 
-# Capacity held back on each layer for the router's own detours
-set route_layer_adjustments {M2-M7 0.25}
+# Capacity held back on each layer for the router's own detours. With a
+# quarter of every layer held back, the incremental route after the repair
+# detoured the banks' write-data nets around the bank strip's overflow
+# (release 1.1 at commit 8c2a9c8: 3,995 edges over, setup -156.4 ps after
+# the repair). A tenth of M4 to M7 keeps them direct (15 edges over, +25.2
+# ps), as it did for release 1.3 (run grade_first).
+set route_layer_adjustments {M2-M3 0.25 M4-M7 0.10}
 
 # Setup margin of the repair on global routes, and how far setup and hold at
 # global route may still miss for detailed routing to start, ps. Global routes

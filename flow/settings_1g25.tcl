@@ -11,17 +11,6 @@
 set func_sdc    constraints/rlnc_decoder_1g25.func.sdc
 
 # ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-# At 800 ps the repair on global routes adds buffers in the bank strip, and
-# with a quarter of every layer held back the incremental route after it
-# detoured the banks' write-data nets around the overflow (setup -13.5 ps
-# before, -128.8 ps after, run grade_first). Holding back a tenth of M4 to
-# M7 kept those nets direct (-17.9 ps at global route).
-set route_layer_adjustments {M2-M3 0.25 M4-M7 0.10}
-
-# ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
 
