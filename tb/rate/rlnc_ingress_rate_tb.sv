@@ -364,6 +364,11 @@ module rlnc_ingress_rate_tb;
     run_stream("b   blocks of 64, W at block start", BLOCKS, 64, 200, 16'd5000);
     run_stream("c   source 48 ahead, W jumps 16", AHEAD_JUMPS, 16, 160, 16'd6000);
     run_stream("c   source 16 ahead, W jumps 48", AHEAD_JUMPS, 48, 200, 16'd7000);
+
+    // From column 62, each jump of W retires a range that wraps past column 63
+    // and ends high, at column 58, 56 or 54.
+    run_stream("c   source 2 ahead, W jumps 62, wraps", AHEAD_JUMPS, 62, 200, 16'd12862);
+
     run_stream("d   W 1 behind, one column a packet", SLIDING, 1, 100, 16'd8000);
     run_stream("d   W 2 behind, one column a packet", SLIDING, 2, 100, 16'd9000);
     run_stream("d   W 17 behind, one column a packet", SLIDING, 17, 100, 16'd10000);
