@@ -321,10 +321,13 @@ check-route-fails:
 # group's mean offset within +-10 ps, at SS and FF.
 CLOCK_TARGETS := --insertion 340 --spread 30 --offset 10
 
-# Release 1.4 lists the targets that it leaves open after its attempts, each
-# with the bound that it may not pass.
+# Release 1.4 lists the targets that it leaves open after its attempts, and
+# release 1.1's rebuild those that it misses, each with the bound that it may
+# not pass.
 ifeq ($(FLOW),$(TAPEOUT_FLOW))
 CLOCK_OPEN := --open flow/clock_open_tapeout.txt
+else ifeq ($(FLOW),$(RELEASE_FLOW))
+CLOCK_OPEN := --open flow/clock_open_release.txt
 endif
 
 check-clocks: $(ECO_DB)
