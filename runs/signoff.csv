@@ -18,19 +18,19 @@ rlnc_decoder,wire_length_um,1.13806e+06
 rlnc_decoder_1g25,bench_ingress_stall_cycles,4
 rlnc_decoder_1g25,bench_packet_cycles,69
 rlnc_decoder_1g25,bench_release_latency_cycles,6
-rlnc_decoder_1g25,cell_area_um2,12830.1
+rlnc_decoder_1g25,cell_area_um2,12900.6
 rlnc_decoder_1g25,core_area_um2,58162.3
 rlnc_decoder_1g25,die_area_um2,61222
-rlnc_decoder_1g25,excepted_endpoints,330
-rlnc_decoder_1g25,exceptions,11
-rlnc_decoder_1g25,hold_slack_ns,0.008633
+rlnc_decoder_1g25,excepted_endpoints,331
+rlnc_decoder_1g25,exceptions,10
+rlnc_decoder_1g25,hold_slack_ns,0.00634
 rlnc_decoder_1g25,max_delays_ns,1.7
 rlnc_decoder_1g25,period_ns,0.8
-rlnc_decoder_1g25,power_mw,128.236
-rlnc_decoder_1g25,setup_slack_ns,0.023489
-rlnc_decoder_1g25,synth_cells,71306
-rlnc_decoder_1g25,timed_endpoints,62800
-rlnc_decoder_1g25,wire_length_um,1.13163e+06
+rlnc_decoder_1g25,power_mw,128.088
+rlnc_decoder_1g25,setup_slack_ns,0.014717
+rlnc_decoder_1g25,synth_cells,72429
+rlnc_decoder_1g25,timed_endpoints,77582
+rlnc_decoder_1g25,wire_length_um,1.12268e+06
 rlnc_decoder_dependent,bench_ingress_stall_cycles,4
 rlnc_decoder_dependent,bench_packet_cycles,69
 rlnc_decoder_dependent,bench_release_latency_cycles,6
