@@ -373,3 +373,32 @@ open.
              with the spares in were unverified.                     ``make equiv`` passes on release 1.4 with the
                                                                      spares in (run tapeout_second).
 === ======== ======================================================= =====================================================
+
+10. Findings on Release 1.4's RTL and Constraints
+=================================================
+
+The three findings below were found on the RTL and constraints of release
+1.4 after its sign-off (commit 03d2fb1). Each changed what is laid out, so
+they were mended together and release 1.4 was laid out once more (run
+signoff_tapeout_third). Each is listed with the test or run that covers it.
+
+=== ======== ======================================================= =====================================================
+#   Severity Case and finding                                        Fix, covering test or run
+=== ======== ======================================================= =====================================================
+54  high     A systematic stream whose window start moves with it    A slide retires the released columns from B in one
+             stalls the ingress: W at each packet's own source gave  cycle and frees their slots in the background
+             71 cycles a packet, blocks of k with W at the block     (spec sections 4.6 and 5). ``make ingress-rate`` and
+             start 2k stall cycles at each boundary, jumps of k      ``ingress-rate-1.2`` give 69 cycles a packet with no
+             over released columns about 2k - 5.                     stall in every stream, ``make ingress-rate-fails``
+                                                                     fails on the old window control.
+55  high     A core reset shorter than a few ring cycles across a    The core reset sets a reset synchronizer on ring_clk
+             ring write: answered 01 while the write took effect     at once, and the core side takes a request only after
+             after the reset, or answered 00 and made twice.         seeing it low after reset (spec section 10.8). ``make
+                                                                     register-reset`` and ``register-reset-1.2`` pass
+                                                                     44,440 trials with no mismatch, ``make
+                                                                     register-reset-fails`` fails on the old crossing.
+56  medium   ``scan_en`` was timed in no mode: the shift constraints The shift constraints hold no case on ``scan_en``, so
+             held it at 1 and the functional ones at 0.              its 4.5 ns budget binds the paths to the scan enables
+                                                                     and clock gates. The sign-off's slack check in mode
+                                                                     shift (run signoff_tapeout_third).
+=== ======== ======================================================= =====================================================

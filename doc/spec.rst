@@ -1097,6 +1097,26 @@ registers, and stay listed as survivors.
   reset or in the first cycle after it, and is written before any item can
   start.
 
+On the RTL with the mends of the window control and the register crossing
+the draw changed. Run signoff_tapeout_third (release 1.2's RTL) left
+survivors 21, 28, 99 and 109, and the mutant check of release 1.1's RTL
+(CI) left 21, 25, 28, 99 and 109. Survivor 28 holds the wrapped half
+of the window's range mask at 0 for column 45. It is killed by the rate
+bench's stream "source 2 ahead, W jumps 62, wraps", in which column 45
+stays pivoted and the next packets there come out wrong. Survivors 99 and
+109 cannot be told apart from the design.
+
+* Survivor 99 leaves the core side's request synchronizer of the register
+  crossing unreset. Its stages reload from the request within two core
+  cycles after a core reset, the core side takes a request only after it
+  has read it low, and the ring side raises none until two ring cycles
+  after the core reset ends, so access and acknowledge never differ.
+* Survivor 109 loads the engine's ``pass_target`` in every cycle but the
+  pass start. It is read only two cycles after a pass start, and its
+  source ``next_target`` changes only at a group commit, which cannot fall
+  in the cycle of a pass start and comes two cycles after it at the
+  earliest.
+
 12. Release 1.3, the 1.25 GHz Grade
 ===================================
 
