@@ -14,7 +14,7 @@ constraints. The releases are listed below, newest first.
 ======= ========================================= ======= ====================
 Release Content                                   Commit  Sign-off run
 ======= ========================================= ======= ====================
-1.4     tape-out layout, mended RTL and shift     b0f3f2b signoff_tapeout_third
+1.4     tape-out layout, mended RTL and shift     b9362c8 signoff_tapeout_fourth
 1.4     tape-out layout of release 1.3            03d2fb1 signoff_tapeout_second
 1.3     1.25 GHz grade of release 1.2             a9bca51 signoff_grade_second
 1.2     DEPENDENT counter, ECO on release 1.1     f7f0c7f signoff_eco_third
@@ -66,7 +66,9 @@ clean clone of commit b0f3f2b, gave SIGNOFF PASS (29 checks, frozen 4 of
 ps, from commit 03d2fb1's layout, where the new one gives 38.1 ps. The list
 now holds the spread alone at 39 ps, since the egress offsets meet their
 target (runs/signoff_tapeout_third.rst, with the figures before and
-after).
+after). Run signoff_tapeout_fourth, the same target in a clean clone of
+commit b9362c8 with an empty build folder, gave SIGNOFF PASS with every
+project check passed after 5,165 s, and the same layout byte for byte.
 
 =============================== ==========================================
 Figure                          Release 1.4, run signoff_tapeout_third

@@ -38,3 +38,4 @@ tapeout_third,ca1d2bb,eco,23.4,0.0,9.4,0,0,12830.1,86633
 signoff_tapeout_first,1db04fb,signoff,23.5,0.0,8.6,0,0,12830.1,86633
 signoff_tapeout_second,03d2fb1,signoff,23.5,0.0,8.6,0,0,12830.1,86633
 signoff_tapeout_third,b0f3f2b,signoff,14.7,0.0,6.3,0,0,12900.6,86244
+signoff_tapeout_fourth,b9362c8,signoff,14.7,0.0,6.3,0,0,12900.6,86244

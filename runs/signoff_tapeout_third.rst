@@ -50,6 +50,16 @@ The egress offsets, open before, now meet their target, and the list was
 renewed to the spread alone, at 39 ps at SS (commit b9362c8). The lines of
 the run are in runs/signoff_tapeout_third.txt.
 
+Run signoff_tapeout_fourth is the same target in a clean clone of commit
+b9362c8 with an empty build folder. It took 5,165 s, gave SIGNOFF PASS
+with the same 29 checks, and every project check after it passed, the
+clock check with the spread open within its bound; make reported no
+error. Its final DEF, netlist and GDS, the ECO database, the abstract and
+both timing models equal those of run signoff_tapeout_third byte for byte,
+as do the final layouts of releases 1.2 and 1.3 and release 1.1's ECO
+database, and runs/signoff.csv was written unchanged. The lines are in
+runs/signoff_tapeout_fourth.txt.
+
 The mode shift now times ``scan_en`` at 14,408 endpoints (the scan enables
 of the flops and the test enables of the clock gates): setup +3,389.5 ps at
 SS and hold +81.1 ps at FF, against a budget of 4.5 ns of the 10 ns
