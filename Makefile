@@ -301,18 +301,26 @@ cell-report: $(PLACE_DEF)
 .PHONY: check-route check-route-fails check-clocks check-clocks-fails scan-shift scan-shift-fails layout-picture spare-picture
 
 # Router DRC and slack after the ECO, held to signoff/pending. CI gives the
-# route stage's report of release 1.4 instead.
+# route stage's report of release 1.4 instead, whose misses stand under the
+# project's own key route_1.4.
 CHECK_ROUTE_DB  ?= $(ECO_DB)
 CHECK_ROUTE_RPT ?= $(FLOW)/eco/eco.rpt
+CHECK_ROUTE_KEY ?=
 
 check-route: $(CHECK_ROUTE_DB)
-	python3 scripts/check_route.py --report $(CHECK_ROUTE_RPT) --pending signoff/pending
+	python3 scripts/check_route.py --report $(CHECK_ROUTE_RPT) --pending signoff/pending \
+	    $(if $(CHECK_ROUTE_KEY),--own-key $(CHECK_ROUTE_KEY))
 
 check-route-fails:
 	@if python3 scripts/check_route.py --report tests/cases/route_bad.rpt --pending signoff/pending; then \
 	    echo "check_route passed a route with DRC and slack misses"; exit 1; \
 	else \
 	    echo "check_route refused tests/cases/route_bad.rpt, as it must"; \
+	fi
+	@if python3 scripts/check_route.py --report tests/cases/route_bad.rpt --pending signoff/pending --own-key route_1.4; then \
+	    echo "check_route let release 1.4's pending row excuse the DRC and hold misses"; exit 1; \
+	else \
+	    echo "check_route refused tests/cases/route_bad.rpt under release 1.4's own key, as it must"; \
 	fi
 
 # The ECO stage's clock report against the clock targets of the design
@@ -322,11 +330,11 @@ check-route-fails:
 CLOCK_TARGETS := --insertion 340 --spread 30 --offset 10
 
 # Release 1.4 lists the targets that it leaves open after its attempts, and
-# release 1.1's rebuild those that it misses, each with the bound that it may
-# not pass.
+# the rebuilds of releases 1.1 and 1.2 those that they miss, each with the
+# bound that it may not pass.
 ifeq ($(FLOW),$(TAPEOUT_FLOW))
 CLOCK_OPEN := --open flow/clock_open_tapeout.txt
-else ifeq ($(FLOW),$(RELEASE_FLOW))
+else ifneq ($(filter $(FLOW),$(RELEASE_FLOW) $(CHANGE_FLOW)),)
 CLOCK_OPEN := --open flow/clock_open_release.txt
 endif
 
@@ -1170,6 +1178,7 @@ CI_14_ROUTE := $(TAPEOUT_FLOW)/route/$(DESIGN)
 ci-1.4: change-src
 	$(TAPEOUT_MAKE) -k -j 1 route equiv check-route scan-shift four-state-gate spare-report spare-report-fails \
 	    EQUIV_NET=$(CI_14_ROUTE).v CHECK_ROUTE_DB=$(CI_14_ROUTE).odb CHECK_ROUTE_RPT=$(TAPEOUT_FLOW)/route/route.rpt \
+	    CHECK_ROUTE_KEY=route_1.4 \
 	    SCAN_NET=$(CI_14_ROUTE).v FOUR_STATE_GATE_NET=$(CI_14_ROUTE).v SPARE_DEF=$(CI_14_ROUTE).def
 
 # ----------------------------------------------------------------------------

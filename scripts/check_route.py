@@ -30,7 +30,12 @@ def pending_keys(path):
     return keys
 
 
-def excused(check, keys):
+# A miss of a report that the sign-off does not judge, such as a stage
+# before the ECO, is listed under the project's own key, which has no colon:
+# the given prefix, a dot and the figure.
+def excused(check, keys, own_key, figure):
+    if own_key:
+        return f"{own_key}.{figure}" in keys
     key = f"{DESIGN}:{check}"
     return any(fnmatch.fnmatch(key, pattern) or fnmatch.fnmatch(pattern, key) for pattern in keys)
 
@@ -39,7 +44,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True)
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--own-key")
     args = parser.parse_args()
+    if args.own_key and ":" in args.own_key:
+        sys.exit(f"check_route: own key {args.own_key} must have no colon")
 
     figures = {}
     for line in open(args.report):
@@ -58,7 +66,7 @@ def main():
         missed = value > limit if kind == "max" else value < limit
         if not missed:
             print(f"check_route: {figure} {value:g}")
-        elif excused(check, keys):
+        elif excused(check, keys, args.own_key, figure):
             print(f"check_route: {figure} {value:g}, listed as pending")
         else:
             print(f"check_route: {figure} {value:g}, not listed in {args.pending}")
