@@ -109,7 +109,12 @@ Open items of the mends:
 * The protocol models retire one column at a time, so the one-cycle retire
   and its slot scan are checked by the benches and the window control's
   assertions alone.
-* Release 1.1's clock misses above.
+* Release 1.1's clock misses above, which release 1.2's ECO keeps (spread
+  36.1 ps, insertion 345.5 ps at SS), both listed in
+  ``flow/clock_open_release.txt``.
+* CI stops release 1.4 at detailed routing, where setup at SS reads -8.9
+  ps before the ECO. It stands in signoff/pending under the project's key
+  ``route_1.4.setup_wns_slow_ps``.
 
 Release 1.4, the Grade's Tape-out Layout
 ========================================
